@@ -1,9 +1,11 @@
+# the flow reads this file with no mode set, so that scan paths get hold repair with the functional
+# paths, while sign-off reads it in func or shift
 if {![info exists mode]} {
-  set mode func
+  set mode flow
 }
 
 # clock
-set period [dict get {func 1111 shift 5000} $mode]
+set period [dict get {flow 1111 func 1111 shift 5000} $mode]
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 33 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -13,7 +15,8 @@ set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# the clock port gets no driving cell, because the tile's timing views would count it into every arc
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 4 [all_outputs]
 
 # port budgets
@@ -54,6 +57,11 @@ set_output_delay {*}$outside -min $output_min $chain_out
 set scan_inputs [get_ports {scan_en scan_in[*] scan_back_in[*]}]
 set scan_outputs [get_ports {scan_out[*] scan_back_out[*]}]
 set_input_delay {*}$outside -max $input_max $scan_inputs
+# scan_en changes only in shift mode, where the cycle is 5 ns; the flow times it against the core
+# clock with the whole cycle for its buffer tree instead of the boundary budget
+if {$mode eq "flow"} {
+  set_input_delay {*}$outside -max 0 [get_ports scan_en]
+}
 set_input_delay {*}$outside -min $input_min $scan_inputs
 set_output_delay {*}$outside -max $output_max $scan_outputs
 set_output_delay {*}$outside -min $output_min $scan_outputs

@@ -13,7 +13,9 @@ import def_file
 # first matching pattern wins in pin_sides and pin_layers
 LEVELS = {
     "wge_tile": {
-        "utilization_pct": (54.0, 62.0),
+        # the outline allows 8.6 % of cell area from placement to routing, so the placed tile sits
+        # near 52.5 % for the routed tile's 57 %
+        "utilization_pct": (50.0, 56.0),
         "pin_sides": [("*", {"west", "east"})],
         "pin_layers": [("feed_*", "M4"), ("*", "M6")],
         "supply_pin_layer": "M6",

@@ -25,4 +25,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/wire_rc.tcl
 
 # repair
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 6
+
+# typical corner, for the hardened tile's third timing view
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)

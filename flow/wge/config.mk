@@ -23,7 +23,7 @@ export SYNTH_CANONICALIZE_TCL = $(top_flow)/synth_tile_box.tcl
 export SDC_FILE = $(project)/constraints/wge_func.sdc
 
 # floorplan
-export REGION_WIDTH = 232
+export REGION_WIDTH = 188.92
 export CHANNEL_WIDTH = 6
 export STRIP_HEIGHT = 5.376
 export NORTH_MARGIN = 0.624

@@ -89,9 +89,10 @@ set strip_top [expr {$::env(STRIP_HEIGHT) - 0.3}]
 set west_slots [lsort -real -index 0 [concat [free_tracks M4 0.3 $strip_top 1] [free_tracks M6 0.3 $strip_top 2]]]
 place_edge_pins $west_ports $west_slots west
 
-# operand requests and returns over the east part of the region, returns nearest the feed register
+# operand requests and returns packed against the east end of the region, returns nearest the feed
+# register; the pins may reach over the east SRAM pair, whose top lies well below the north edge
 set operand_ports [port_names {opreq_valid opreq_credit opreq_mask* opreq_addr* opret_valid opret_data*}]
-set operand_slots [free_tracks M5 [expr {$sram_east + 2}] [expr {$region_east - 2}] 3]
+set operand_slots [free_tracks M5 2 [expr {$region_east - 2}] 3]
 place_edge_pins $operand_ports [lrange $operand_slots end-[expr {[llength $operand_ports] - 1}] end] north
 
 # results on the south edge below outbuf

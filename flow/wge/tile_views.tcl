@@ -4,9 +4,14 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $library
 }
 read_db $::env(TILE_DATABASE)
+set ::clock_tree_built [expr {![string match 3_* [file tail $::env(TILE_DATABASE)]]}]
 read_sdc $::env(TILE_SDC)
 source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
+if {[info exists ::env(TILE_SPEF)] && $::env(TILE_SPEF) ne ""} {
+  read_spef $::env(TILE_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 file mkdir $::env(TILE_VIEWS)
 set model $::env(TILE_VIEWS)/wge_tile_$corner.lib

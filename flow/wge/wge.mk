@@ -2,19 +2,30 @@ top = $(orfs) DESIGN_CONFIG=$(CURDIR)/flow/wge/config.mk WORK_HOME=$(CURDIR)/bui
 top_results = build/wge/results/asap7/wge/base
 tile_views = build/wge/tile
 
-.PHONY: top-synth top-place top-views check-top top-report
+.PHONY: tile top-views top-synth top-place check-top top-report top handoff
 
-# tile views from the placed tile, written without a driving cell on its clock port
+# the routed tile
+$(tile_results)/6_final.odb:
+	$(tile) finish
+
+tile: $(tile_results)/6_final.odb
+
+# tile views, one corner per session, or the fast view takes the slow clock-to-output; the
+# constraints give the clock port no driving cell, which the views would count into every arc.
+# CI writes them from the placed tile (TILE_VIEW_STAGE=3_3_place_gp), which has no parasitics.
+TILE_VIEW_STAGE ?= 6_final
+tile_view_spef = $(if $(filter 6_final,$(TILE_VIEW_STAGE)),$(CURDIR)/$(tile_results)/6_final.spef)
 tile_view_run = $(tile) WORK_HOME=$(CURDIR)/build/wge/tile-run RUN_SCRIPT=$(CURDIR)/flow/wge/tile_views.tcl \
-  TILE_DATABASE=$(CURDIR)/$(tile_results)/3_3_place_gp.odb TILE_SDC=$(CURDIR)/constraints/wge_tile_func.sdc \
-  TILE_VIEWS=$(CURDIR)/$(tile_views)
+  TILE_DATABASE=$(CURDIR)/$(tile_results)/$(TILE_VIEW_STAGE).odb TILE_SPEF=$(tile_view_spef) \
+  TILE_SDC=$(CURDIR)/constraints/wge_tile_func.sdc TILE_VIEWS=$(CURDIR)/$(tile_views)
 
 $(tile_results)/3_3_place_gp.odb:
 	$(tile) 3_3_place_gp
 
-$(tile_views)/wge_tile.lef: $(tile_results)/3_3_place_gp.odb constraints/wge_tile.sdc flow/wge/tile_views.tcl
+$(tile_views)/wge_tile.lef: $(tile_results)/$(TILE_VIEW_STAGE).odb constraints/wge_tile.sdc flow/wge/tile_views.tcl
 	$(tile_view_run) VIEW_CORNER=slow run
 	$(tile_view_run) VIEW_CORNER=fast run
+	$(tile_view_run) VIEW_CORNER=typical run
 
 top-views: $(tile_views)/wge_tile.lef
 
@@ -44,3 +55,29 @@ top-report: $(top_results)/3_3_place_gp.odb
 	QT_QPA_PLATFORM=offscreen $(top) RUN_SCRIPT=$(CURDIR)/flow/wge/report_place.tcl OR_ARGS=-gui \
 	  TOP_PLACED=$(CURDIR)/$< TOP_SDC=$(CURDIR)/constraints/wge_func.sdc \
 	  TOP_REPORTS=$(CURDIR)/build/wge/reports/asap7/wge/base/placed run
+
+# the routed top, on the routed tile's views
+$(top_results)/6_final.odb: $(top_results)/3_3_place_gp.odb $(tile_results)/6_final.odb
+	$(top) finish
+
+top: $(top_results)/6_final.odb
+
+# hand-off views of both levels: GDS, abstract, Liberty by corner, netlist, parasitics, constraints
+handoff_dir = build/handoff
+
+handoff: $(top_results)/6_final.odb $(tile_views)/wge_tile.lef
+	mkdir -p $(handoff_dir)/wge_tile $(handoff_dir)/wge
+	cp $(tile_results)/6_final.gds $(handoff_dir)/wge_tile/wge_tile.gds
+	cp $(tile_results)/6_final.v $(handoff_dir)/wge_tile/wge_tile.v
+	cp $(tile_results)/6_final.spef $(handoff_dir)/wge_tile/wge_tile.spef
+	cp $(tile_results)/6_final.sdc $(handoff_dir)/wge_tile/wge_tile.sdc
+	cp $(tile_views)/wge_tile.lef $(tile_views)/wge_tile_slow.lib $(tile_views)/wge_tile_fast.lib \
+	  $(tile_views)/wge_tile_typical.lib $(handoff_dir)/wge_tile/
+	cp $(top_results)/6_final.gds $(handoff_dir)/wge/wge.gds
+	cp $(top_results)/6_final.v $(handoff_dir)/wge/wge.v
+	cp $(top_results)/6_final.spef $(handoff_dir)/wge/wge.spef
+	cp $(top_results)/6_final.sdc $(handoff_dir)/wge/wge.sdc
+	$(top) RUN_SCRIPT=$(CURDIR)/flow/wge/top_views.tcl TOP_DATABASE=$(CURDIR)/$(top_results)/6_final.odb \
+	  TOP_SPEF=$(CURDIR)/$(top_results)/6_final.spef TOP_SDC=$(CURDIR)/constraints/wge_func.sdc TOP_VIEWS=$(CURDIR)/$(handoff_dir)/wge VIEW_CORNER=slow run
+	$(top) RUN_SCRIPT=$(CURDIR)/flow/wge/top_views.tcl TOP_DATABASE=$(CURDIR)/$(top_results)/6_final.odb \
+	  TOP_SPEF=$(CURDIR)/$(top_results)/6_final.spef TOP_SDC=$(CURDIR)/constraints/wge_func.sdc TOP_VIEWS=$(CURDIR)/$(handoff_dir)/wge VIEW_CORNER=fast run

@@ -12,8 +12,9 @@ export VERILOG_FILES ?= $(foreach module,$(tile_modules),$(project)/rtl/$(module
 export SDC_FILE = $(project)/constraints/wge_tile.sdc
 
 # floorplan
-export DIE_AREA = 0 0 102.384 84.24
-export CORE_AREA = 1.08 1.08 101.304 83.16
+# 397 rows by 1,550 sites, from the outline derivation in the specification
+export DIE_AREA = 0 0 85.86 109.35
+export CORE_AREA = 1.08 1.08 84.78 108.27
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export POST_FLOORPLAN_TCL = $(flow_tile)/floorplan.tcl
@@ -24,3 +25,8 @@ export POST_PDN_TCL = $(flow_tile)/pins.tcl
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(flow_tile)/scan_chains.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/placed_checks.tcl
+
+# clock tree; timing repair follows in the hook, on constraints read against the built tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export TIMING_SDC = $(SDC_FILE)
+export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl

@@ -32,7 +32,25 @@ foreach segment $segments {
   set first [expr {round($index * $share)}]
   set last [expr {round(($index + 1) * $share) - 1}]
   set order [expr {$direction eq "east" ? "-increasing" : "-decreasing"}]
-  set members [lsort -integer $order -index 0 [lrange $flops $first $last]]
+
+  # flops behind one clock gate stay together, since a scan path between two gated branches sees
+  # their skew and takes a hold buffer; the groups follow the segment's direction by mean x
+  set groups [dict create]
+  foreach member [lrange $flops $first $last] {
+    dict lappend groups [[[lindex $member 2] findITerm CLK] getNet] $member
+  }
+  set runs {}
+  dict for {clock members} $groups {
+    set sum 0
+    foreach member $members {
+      incr sum [lindex $member 0]
+    }
+    lappend runs [list [expr {$sum / [llength $members]}] [lsort -integer $order -index 0 $members]]
+  }
+  set members {}
+  foreach run [lsort -integer $order -index 0 $runs] {
+    lappend members {*}[lindex $run 1]
+  }
   scan_stitch $in_port $out_port [lmap member $members {lindex $member 2}]
   incr index
 }

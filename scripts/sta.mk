@@ -1,0 +1,66 @@
+STA_DIR ?= build/sta
+
+# flat timing and the clock tree, from the sign-off runs of both levels
+TOP_SIGNOFF ?= build/signoff/wge
+TILE_SIGNOFF ?= build/signoff/wge_tile
+TOP_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v
+TILE_NETLIST ?= $(TILE_SIGNOFF)/layout/final.v
+TOP_PARASITICS ?= $(TOP_SIGNOFF)/parasitics
+TILE_PARASITICS ?= $(TILE_SIGNOFF)/parasitics
+FLAT_PARASITICS ?= spef
+FLAT_RUNS ?= func-slow func-fast shift-slow shift-fast
+FLAT_CHECK ?= 1
+CLOCK_CHECK ?= 1
+
+# one corner's Liberty as the tile's flow reads it, and the SRAM's only view
+sta_libraries = $(shell MAKEFLAGS= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/wge_tile/config.mk WORK_HOME=$(CURDIR)/$(STA_DIR)/flow print-$(1)_LIB_FILES \
+  | sed 's/^[A-Z_]*: //') $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+
+flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) \
+  FLAT_LIBS="$(call sta_libraries,$(if $(filter fast,$(2)),FAST,SLOW))" \
+  TOP_NETLIST=$(TOP_NETLIST) TILE_NETLIST=$(TILE_NETLIST) \
+  TOP_SPEF=$(TOP_PARASITICS)/$(2).spef TILE_SPEF=$(TILE_PARASITICS)/$(2).spef \
+  FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_OUT=$(STA_DIR)
+flat_sta = sta -no_init -no_splash -threads $(THREADS) -exit
+
+.PHONY: flat-timing clock-tree cell-mix
+
+flat-timing:
+	@mkdir -p $(STA_DIR)/flat
+	@rm -f $(STA_DIR)/flat_timing.txt
+	@status=0; \
+	$(foreach run,$(FLAT_RUNS),echo "flat timing $(run)"; \
+	  $(call flat_session,$(firstword $(subst -, ,$(run))),$(lastword $(subst -, ,$(run)))) \
+	  FLAT_CHECK=$(FLAT_CHECK) $(flat_sta) scripts/flat_timing.tcl > $(STA_DIR)/flat/$(run).log 2>&1 \
+	  || { status=1; tail -n 3 $(STA_DIR)/flat/$(run).log; };) \
+	if [ -f $(STA_DIR)/flat_timing.txt ]; then cat $(STA_DIR)/flat_timing.txt; fi; \
+	exit $$status
+
+clock-tree:
+	@mkdir -p $(STA_DIR)
+	@rm -f $(STA_DIR)/clock_tree.txt
+	@$(call flat_session,func,slow) CLOCK_CHECK=$(CLOCK_CHECK) $(flat_sta) scripts/clock_tree.tcl \
+	  > $(STA_DIR)/clock_tree.log 2>&1; status=$$?; \
+	if [ -f $(STA_DIR)/clock_tree.txt ]; then cat $(STA_DIR)/clock_tree.txt; else tail -n 3 $(STA_DIR)/clock_tree.log; fi; \
+	exit $$status
+
+# cell mix of a routed level, or of both
+LEVEL ?= both
+TILE_ODB ?= build/wge_tile/results/asap7/wge_tile/base/6_final.odb
+TOP_ODB ?= build/wge/results/asap7/wge/base/6_final.odb
+REGION_WIDTH ?= $(shell sed -n 's/^export REGION_WIDTH *= *//p' flow/wge/config.mk)
+CELL_MIX_CHECK ?= 1
+
+cell-mix:
+	@mkdir -p $(STA_DIR)
+	@status=0; \
+	$(foreach level,$(if $(filter both,$(LEVEL)),wge_tile wge,$(LEVEL)), \
+	  rm -f $(STA_DIR)/cell_mix_$(level).txt; \
+	  CELL_MIX_LEVEL=$(level) CELL_MIX_ODB=$(if $(filter wge,$(level)),$(TOP_ODB),$(TILE_ODB)) \
+	  REGION_WIDTH=$(REGION_WIDTH) CELL_MIX_CHECK=$(CELL_MIX_CHECK) CELL_MIX_OUT=$(STA_DIR) \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/cell_mix.tcl > $(STA_DIR)/cell_mix_$(level).log 2>&1 \
+	  || status=1; \
+	  if [ -f $(STA_DIR)/cell_mix_$(level).txt ]; then cat $(STA_DIR)/cell_mix_$(level).txt; \
+	  else tail -n 3 $(STA_DIR)/cell_mix_$(level).log; fi; echo;) \
+	exit $$status

@@ -42,7 +42,7 @@ routing, GDS or whole sign-off run has been made yet, and the RTL is not frozen.
 | hold buffers, IR drop, DRC, LVS, sign-off timing | | not run | | |
 
 Sign-off is the installed `signoff` command; only its verdict SIGNOFF PASS counts as signed off.
-Open items stand in tb/pending, the one list of open items for both levels. It is empty at
+Open items stand in signoff/pending, the one list of open items for both levels. It is empty at
 this stage because the checks that CI runs pass, and the checks that would fail have not run yet.
 
 ## Known weaknesses
