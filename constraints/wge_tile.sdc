@@ -36,6 +36,10 @@ set_input_delay {*}$outside -max $input_max $feed_in
 set_input_delay {*}$outside -min $input_min $feed_in
 set_output_delay {*}$outside -max $output_max $feed_out
 set_output_delay {*}$outside -min $output_min $feed_out
+# the valid gates the feed register clock, whose gate sits about 170 ps up the tree, and leaves the
+# sender straight from a register, so the pair splits the boundary evenly
+set_input_delay {*}$outside -max 578 [get_ports feed_in_valid]
+set_output_delay {*}$outside -max 560 [get_ports feed_out_valid]
 
 # merge, westbound
 set merge_in [get_ports {merge_in_valid merge_in_last merge_in_data[*]}]

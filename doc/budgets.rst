@@ -8,9 +8,9 @@ constraints), so before the clock tree is built it counts from the clock edge an
 from the mean insertion delay. A register whose own arrival differs from that mean is timed with
 its real arrival inside the level.
 
-Every input of both levels, the clock included, is driven by a ``BUFx2_ASAP7_75t_R``, and
-every output carries 4 fF. The tile's timing views must be written from constraints without the
-clock's driving cell, since it would otherwise be counted into every arc of the views.
+Every input of both levels is driven by a ``BUFx2_ASAP7_75t_R``, and every output carries
+4 fF. The tile's clock port has no driving cell, because the tile's timing views would otherwise
+count it into every arc.
 
 Tile boundary paths
 -------------------
@@ -92,6 +92,18 @@ split at H = 40 ps would have put a hold buffer behind each of the 514 feed inpu
 only outputs whose last register sits beside the pin, such as the westbound scan segments, need
 hold buffers, and the flow inserts them against the outputs' minimum delay.
 
+Feed valid
+~~~~~~~~~~
+
+``feed_in_valid`` is the enable of the clock gate in front of the 514 feed-through registers. That
+gate drives its own subtree of about three buffer levels, so it is clocked about 170 ps ahead of
+the registers, and the gate's enable setup at the slow corner is 66 ps. Against the common budget
+its check missed by 18 ps after the tile's clock tree (run tile-route-2). ``feed_out_valid``
+leaves the sender straight from its register, about 90 ps from the clock, so the pair splits the
+same 1,078 ps evenly instead: O = 518 ps and I = 500 ps, which gives
+D_in,max = 578 ps on ``feed_in_valid`` and D_out,max = 560 ps on ``feed_out_valid``. The minimum
+delays are the common ones.
+
 Tile constraint values
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -100,34 +112,33 @@ constraint               value       ports
 =======================  ==========  ==================================================
 input delay, maximum     828 ps      ``feed_in_*``, ``merge_in_*``, ``rst_in_n``,
                                      ``index_in``, ``scan_in``, ``scan_back_in``,
-                                     ``scan_en``
-input delay, minimum     8 ps        the same
+                                     ``scan_en``, except ``feed_in_valid``
+input delay, maximum     578 ps      ``feed_in_valid``
+input delay, minimum     8 ps        every input
 output delay, maximum    310 ps      ``feed_out_*``, ``merge_out_*``, ``rst_out_n``,
-                                     ``index_out``, ``scan_out``, ``scan_back_out``
-output delay, minimum    -48 ps      the same
+                                     ``index_out``, ``scan_out``, ``scan_back_out``,
+                                     except ``feed_out_valid``
+output delay, maximum    560 ps      ``feed_out_valid``
+output delay, minimum    -48 ps      every output
 =======================  ==========  ==================================================
 
 The shift mode runs the same values against its 5 ns period. They leave setup loose there and
 keep the hold checks of the functional mode, which are the same paths at the same skew.
 
 ``scan_en`` is no tile-to-tile signal, since it reaches every tile from the top's pin along the
-south strip. It takes the same input budget, which leaves 250 ps to the buffer tree that fans it
-out to every scan flop and clock gate. Both modes hold it constant by case analysis, so only the
-flow times it.
+south strip. Sign-off gives it the same input budget. Both modes hold it constant by case
+analysis, so only the flow times it, and the flow reads the tile's constraints in a mode of its
+own in which ``scan_en`` has the whole core cycle for the buffer tree that fans it out to every
+scan flop and clock gate. It changes only in shift mode, whose cycle is 5 ns.
 
 Tile size
 ---------
 
-The tile is 84.24 um high (312 rows of 0.27 um), so that it fits under the top's 90 um beside
-the clock strip of about 5 um along the south edge. Its width follows from the synthesized cell
-area at the specification's 57 % utilization. At four lanes the netlist has 4,260 um2 of cells.
-The scan flops add 0.073 um2 each (387 um2 for 5,305 flops) and the 1,220 tap and end-cap cells
-36 um2, 4,682 um2 in all. With 1.08 um between core and die on every side, a core of
-100.224 x 82.08 um holds this at 56.9 %, and the die is 102.384 x 84.24 um. The width is a
-multiple of 0.432 um, which is a whole number of placement sites and of M5 tracks.
-
-The size follows the RTL until it is frozen. The floorplan check accepts 54 % to 62 % on the
-placed tile, and a netlist that leaves that band calls for a new width.
+The tile is 85.86 x 109.35 um, with a core of 83.7 x 107.19 um (1,550 sites by 397 rows) inside
+a margin of 1.08 um. The size is derived with the engine's outline in the specification
+(Floorplan and clocking plan, Outline), from the tile's area after its clock tree, so that the
+routed tile holds 57 %. The placed tile then sits near 52.5 %, and the floorplan check accepts
+50 % to 56 % on it.
 
 Top port budgets
 ----------------

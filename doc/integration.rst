@@ -107,11 +107,8 @@ the core is in reset and for more than 256 blocks.
 Abutment and pins
 -----------------
 
-The outline is fixed at RTL freeze, with a rectangle of about 8:1 as its target. The trial
-placement of the tile and the top's first synthesis give an engine of about 1,100 x 90 um
-(estimate), about 12:1, so the target needs a taller outline or smaller tiles, which is settled
-at freeze. The operand pins (715) lie on the north edge over the east part of the top region, at
-the west end of the engine. The result pins (131) lie on the south edge below the result buffer,
+The engine is 922.8 x 115.35 um (8:1), fixed at RTL freeze. The operand pins (715) lie on the
+north edge at the east end of the top region, at the west end of the engine. The result pins (131) lie on the south edge below the result buffer,
 near the west end. All other pins (117) are on the west edge. The engine uses M1 to M7 for
 signals, and M8 and M9 carry power only.
 

@@ -750,14 +750,13 @@ tile meets the east pin of the same name on its west neighbour.
    * - Item
      - Figure
    * - die
-     - A rectangle of about 8:1 as the target, derived and fixed at RTL freeze. The trial
-       figures below give about 1,100 x 90 um (estimate).
+     - 922.8 x 115.35 um (8:1), fixed at RTL freeze and derived under Outline below.
    * - top region
-     - West end, full height, at 52 % utilization. About 230 x 90 um from the top's first
-       synthesis (estimate).
+     - West end, full height, 188.92 x 115.35 um, for 52 % utilization.
    * - tile row
-     - Eight tiles of 102.384 x 84.24 um in one row east of the top region, at 57.2 %
-       utilization in the tile's trial placement.
+     - Eight tiles of 85.86 x 109.35 um in one row east of the top region, for 57 %
+       utilization. The tile's core is 83.7 x 107.19 um (1,550 sites by 397 rows) inside a
+       margin of 1.08 um.
    * - channels
      - 6 um between tiles and between the top region and tile 0, at most 10 um. Routing only,
        no cells.
@@ -772,6 +771,50 @@ tile meets the east pin of the same name on its west neighbour.
        between them.
 
 Utilization is the standard-cell area, taps included, plus macro area, over the region's area.
+For the tile the region is its core. The targets apply to the routed levels, with the clock
+trees and the repair buffers counted.
+
+Outline
+^^^^^^^
+
+The outline follows from the measured areas of both levels, the two utilization targets and the
+8:1 rectangle. The fixed items across the width are the eight tiles, seven channels of 6 um and
+the east margin of 5 um, and across the height the south strip of 5.376 um and a north margin of
+0.624 um above the tiles. The SRAMs (16.72 x 84 um) fit under any height chosen here.
+
+.. list-table:: Areas used in the derivation
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Item
+     - Area (um²)
+     - Source
+   * - tile cells after its clock tree
+     - 4,963
+     - run tile-route-1, before hold repair
+   * - tile cells, routed
+     - 5,112
+     - 3 % more, for hold and routing repair
+   * - top cells, placed
+     - 5,143
+     - run top-place
+   * - top cells, routed
+     - 5,760
+     - 12 % more, for the clock trees, the SRAM hold buffers and repair
+   * - four SRAMs
+     - 5,618
+     - 4 x 16.72 x 84 um
+
+At 57 % the tile needs a core of 8,968 um², and at 52 % the top region needs 21,881 um². With a
+tile core of height h and width 8,968 / h, each inside the 1.08 um margin, the engine is
+H = h + 2.16 + 6 um high, and its width is the region's 21,881 / H plus
+8 x (8,968 / h + 2.16) + 47 um. Setting the width to 8 x H and rounding h to whole rows of
+0.27 um gives 397 rows (h = 107.19 um), a core width of 83.7 um (1,550 sites of 0.054 um), a
+tile of 85.86 x 109.35 um and an engine of 922.8 x 115.35 um. The width left for the region is
+922.8 - 8 x 85.86 - 47 = 188.92 um, which gives 52.2 % for the estimated routed top and the
+SRAMs. The placed tile on this core holds 52.2 %, which leaves the 8.6 % of cell area that the
+tile gained from placement to the estimate above. The routed figures are reported against the
+targets in the README.
 
 Top region
 ^^^^^^^^^^
@@ -919,20 +962,19 @@ Every cell count remains an estimate until its level is placed and routed.
      - 33,746
      - about 26,100
 
-At four lanes the tile's cell area is 4,682 um² with scan flops and tap cells. At 57 % and a
-core height of 82.08 um, which keeps the tile at 84.24 um under the top's 90 um with its clock
-strip, the core is 100.22 um wide and the die 102.384 x 84.24 um. The tile's trial placement on
-this die holds 32,850 cells at 57.2 % utilization.
+At four lanes the tile's cell area is 4,682 um² with scan flops and tap cells. The trial
+placement held 32,850 cells at 57.2 % on a die of 102.384 x 84.24 um, sized to fit under a top of
+90 um. That tile made the engine about 1,100 x 90 um, near 12:1, so the outline was derived
+anew at RTL freeze (Floorplan and clocking plan, Outline).
 
 The top's first synthesis gave 42,934 cells (5,374 um²), with an address walker in each of the
 eight address generators. One shared slice-start walker in sched brought the count to the
 36,093 cells of the table. The top's cells take 4,685 um² at synthesis, and about 5,100 um² once every flop is a scan flop.
 The eight address generators hold 13,728 of its cells, sched 5,805 and outbuf 3,437. With the
 four SRAMs of 16.72 x 84 um (5,618 um²) the top region needs about 20,600 um² at 52 % before tap
-cells, hence about 230 x 90 um. The top region, eight tiles, eight channels and the east margin
-add up to about 1,100 um, so the trial figures give an engine of about 1,100 x 90 um, near 12:1
-(estimate). Eight tiles of this width are by themselves longer than an 8:1 outline of 90 um
-height, so the target needs a taller outline or smaller tiles, which is settled at RTL freeze.
+cells, hence about 230 x 90 um. With the trial tile the engine came to about 1,100 x 90 um. Eight tiles of that width are by
+themselves longer than an 8:1 outline of 90 um height, and the outline derived at freeze is
+taller instead.
 The engine has about 296,500 cells at synthesis, eight tiles and the top, against 216,000 as
 placed in the plan, and placement adds buffers to both levels.
 

@@ -2,7 +2,7 @@ top = $(orfs) DESIGN_CONFIG=$(CURDIR)/flow/wge/config.mk WORK_HOME=$(CURDIR)/bui
 top_results = build/wge/results/asap7/wge/base
 tile_views = build/wge/tile
 
-.PHONY: tile top-views top-synth top-place check-top top-report top handoff
+.PHONY: tile top-views top-synth top-place check-top top-report top handoff bump-sites
 
 # the routed tile
 $(tile_results)/6_final.odb:
@@ -81,3 +81,7 @@ handoff: $(top_results)/6_final.odb $(tile_views)/wge_tile.lef
 	  TOP_SPEF=$(CURDIR)/$(top_results)/6_final.spef TOP_SDC=$(CURDIR)/constraints/wge_func.sdc TOP_VIEWS=$(CURDIR)/$(handoff_dir)/wge VIEW_CORNER=slow run
 	$(top) RUN_SCRIPT=$(CURDIR)/flow/wge/top_views.tcl TOP_DATABASE=$(CURDIR)/$(top_results)/6_final.odb \
 	  TOP_SPEF=$(CURDIR)/$(top_results)/6_final.spef TOP_SDC=$(CURDIR)/constraints/wge_func.sdc TOP_VIEWS=$(CURDIR)/$(handoff_dir)/wge VIEW_CORNER=fast run
+
+# the top's bump sites, printed for the [power] table of signoff/wge.toml
+bump-sites: $(top_results)/3_3_place_gp.odb
+	TOP_DATABASE=$(top_results)/2_floorplan.odb openroad -no_init -exit scripts/bump_sites.tcl | grep '^sources'
