@@ -62,3 +62,5 @@ pictures:
 	convert $(placed)/top_region.png -resize 1000x -colors 64 runs/images/top_region_placed.png
 
 -include flow/wge/wge.mk
+include tb/sim.mk
+include scripts/sta.mk

@@ -76,6 +76,10 @@ def is_scan_flop(master):
     return master.startswith("SDF")
 
 
+# hold repair can string several delay buffers on one scan link
+MAX_BUFFERS = 32
+
+
 def scan_loads(net, end, masters, net_of, members, depth=0):
     """Flop SI pins and the end port that a net reaches, directly or through buffers and inverters."""
     found = []
@@ -87,7 +91,7 @@ def scan_loads(net, end, masters, net_of, members, depth=0):
         master = masters.get(instance, "")
         if is_scan_flop(master) and pin == "SI":
             found.append(("flop", instance))
-        elif depth < 4 and (pins := passing(master)) and pin == pins[0] and not master.startswith("ICG"):
+        elif depth < MAX_BUFFERS and (pins := passing(master)) and pin == pins[0] and not master.startswith("ICG"):
             found += scan_loads(net_of.get((instance, pins[1])), end, masters, net_of, members, depth + 1)
     return found
 

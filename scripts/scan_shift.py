@@ -42,26 +42,27 @@ def instances(text):
 
 
 def trace_segment(text, port):
-    """The scan flops of one tile segment in order, each with its span in the netlist."""
-    loads = {}
+    """The scan flops of one tile segment in order, each with its pins and its span in the netlist."""
+    scan_loads = {}
+    buffers = {}
     for master, name, pins, span in instances(text):
         if master.startswith("SDF") and "SI" in pins:
-            loads.setdefault(pins["SI"], []).append(("flop", name, pins, span))
+            scan_loads.setdefault(pins["SI"], []).append((name, pins, span))
         elif re.match(r"(BUF|HB)", master) and "A" in pins:
-            loads.setdefault(pins["A"], []).append(("buffer", name, pins, span))
+            buffers.setdefault(pins["A"], []).append(pins.get("Y"))
+
+    def reached(net, depth=0):
+        found = list(scan_loads.get(net, []))
+        if depth < 32:
+            for output in buffers.get(net, []):
+                found += reached(output, depth + 1)
+        return found
 
     flops = []
     net = port
-    while True:
-        found = loads.get(net, [])
-        if len(found) != 1:
-            break
-        kind, name, pins, span = found[0]
-        if kind == "flop":
-            flops.append((name, pins, span))
-            net = pins.get("QN")
-        else:
-            net = pins.get("Y")
+    while len(found := reached(net)) == 1 and len(flops) < len(scan_loads):
+        flops.append(found[0])
+        net = found[0][1].get("QN")
     return flops
 
 
@@ -86,7 +87,7 @@ def break_link(text, port, position, how):
 def model_files(used):
     """The kit's combinational models, and the cells that need a model written here."""
     files = [path for path in sorted(glob.glob(os.path.join(STDCELL, "stdcell", "asap7sc7p5t_*.v"))) if "_SEQ_" not in path]
-    files.append(os.path.join(STDCELL, "stdcell", "empty.v"))
+    files += [os.path.join(STDCELL, "stdcell", "empty.v"), os.path.join(STDCELL, "fakeram_256x128.v")]
     defined = set()
     for path in files:
         with open(path) as handle:
@@ -100,7 +101,7 @@ def model_files(used):
             models.append(f"module {cell} ({model[1]});\n  {model[2]}\nendmodule\n")
         elif PHYSICAL.match(cell):
             models.append(f"module {cell};\nendmodule\n")
-        elif cell not in ("wge_tile", "fakeram_256x128"):
+        elif cell != "wge_tile":
             missing.append(cell)
     if missing:
         sys.exit(f"scan_shift: no model for {', '.join(missing)}")
@@ -149,10 +150,7 @@ def main():
     print(f"scan flops: {flops['top']} in wge, {flops['tile']} in each of {tiles} tiles, {scan_flops} in all")
 
     files, models = model_files(used)
-    with open(os.path.join(STDCELL, "fakeram_256x128.v")) as handle:
-        # Icarus and Verilator both stop at the model's specify block, which holds no function
-        ram = re.sub(r"^\s*specify\b.*?^\s*endspecify\b", "", handle.read(), flags=re.M | re.S)
-    generated = {"top.v": texts["top"], "tile.v": texts["tile"], "cells.v": models, "fakeram_256x128.v": ram}
+    generated = {"top.v": texts["top"], "tile.v": texts["tile"], "cells.v": models}
     for name, text in generated.items():
         with open(os.path.join(arguments.out, name), "w") as handle:
             handle.write(text)

@@ -5,13 +5,31 @@ SCAN_TILE_NETLIST ?= build/wge_tile/results/asap7/wge_tile/base/6_final.v
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: scan-shift scan-shift-broken reset-x reset-x-broken
+.PHONY: scan-shift scan-shift-placed scan-shift-broken reset-x reset-x-broken
 
 # scan shift on the gate-level netlists in Verilator
 scan_shift = python3 scripts/scan_shift.py --top $(SCAN_TOP_NETLIST) --tile $(SCAN_TILE_NETLIST) --threads $(SIM_THREADS)
 
 scan-shift:
 	$(scan_shift) --out $(SIM_BUILD)/scan
+
+# the placed levels already hold their stitched chains, so their netlists serve until the final ones exist
+SCAN_TOP_DB ?= build/wge/results/asap7/wge/base/3_3_place_gp.odb
+SCAN_TILE_DB ?= build/wge_tile/results/asap7/wge_tile/base/3_3_place_gp.odb
+placed_netlists = $(SIM_BUILD)/placed/wge.v $(SIM_BUILD)/placed/wge_tile.v
+
+$(SIM_BUILD)/placed/wge.v: $(SCAN_TOP_DB)
+$(SIM_BUILD)/placed/wge_tile.v: $(SCAN_TILE_DB)
+$(placed_netlists):
+	mkdir -p $(@D)
+	rm -f $@
+	echo 'read_db $<; write_verilog $@' | openroad -no_init -no_splash -threads $(SIM_THREADS) -exit
+	test -s $@
+
+scan-shift-placed: SCAN_TOP_NETLIST = $(SIM_BUILD)/placed/wge.v
+scan-shift-placed: SCAN_TILE_NETLIST = $(SIM_BUILD)/placed/wge_tile.v
+scan-shift-placed: $(placed_netlists)
+	$(scan_shift) --out $(SIM_BUILD)/scan-placed
 
 # one scan input in the middle of a tile segment tied low; this passes only when the bench reports the chain fault
 scan-shift-broken:

@@ -104,7 +104,7 @@ module wge_reset_tb;
     end
   end
 
-  string phase = "power-up";
+  string phase = "both resets";
   bit    checking = 1'b0;
   int    checked_cycles = 0;
 
@@ -210,15 +210,13 @@ module wge_reset_tb;
     if (skip_reset != "" && skip_reset != "core" && skip_reset != "control")
       $fatal(1, "RESET-X FAIL +skip_reset=%s, expected core or control", skip_reset);
 
-    // both resets from power-up; a skipped reset stays high
-    phase = "after both resets";
+    // both resets from power-up, the core reset ending last; a skipped reset stays high
     rst_n = skip_reset == "core";
     ctrl_rst_n = skip_reset == "control";
-    control_edge();
     repeat (CONTROL_RESET_CYCLES)
       control_edge();
     ctrl_rst_n = 1'b1;
-    hold(CORE_RESET_CYCLES - 2 * CONTROL_RESET_CYCLES);
+    hold(CORE_RESET_CYCLES);
     rst_n = 1'b1;
     @(negedge clk);
     checking = 1'b1;

@@ -62,10 +62,10 @@ module wge_scan_tb;
   logic [WINDOW-1:0] out_window [CHAINS];
   int                window_end [CHAINS][logic [WINDOW-1:0]];
   int                length [CHAINS];
-  int                locked_at [CHAINS];
   int                checked [CHAINS];
   int                rises [CHAINS];
   int                falls [CHAINS];
+  int                last_toggle [CHAINS];
   int                errors = 0;
 
   function automatic void fail(string message);
@@ -88,7 +88,6 @@ module wge_scan_tb;
       return;
     end
     length[chain] = cycle - end_cycle;
-    locked_at[chain] = cycle;
     if (inverted != length[chain][0])
       fail($sformatf("scan_out[%0d] follows scan_in[%0d] after %0d cycles, but %s", chain, chain, length[chain],
                      inverted ? "inverted at an even length" : "not inverted at an odd length"));
@@ -124,6 +123,7 @@ module wge_scan_tb;
       checked[chain] = 0;
       rises[chain] = 0;
       falls[chain] = 0;
+      last_toggle[chain] = -1;
     end
 
     // sample each output before the new input bit is driven, so a chain of N flops shows the input of N cycles before
@@ -135,6 +135,8 @@ module wge_scan_tb;
         if (cycle > 0) begin
           rises[chain] += int'(!previous[chain] && scan_out[chain]);
           falls[chain] += int'(previous[chain] && !scan_out[chain]);
+          if (previous[chain] !== scan_out[chain])
+            last_toggle[chain] = cycle;
         end
         out_window[chain] = {out_window[chain][WINDOW-2:0], scan_out[chain]};
         if (length[chain] >= 0)
@@ -172,8 +174,8 @@ module wge_scan_tb;
       if (rises[chain] == 0 || falls[chain] == 0)
         fail($sformatf("scan_out[%0d] never %s in %0d cycles", chain, rises[chain] == 0 ? "rises" : "falls", cycle));
       if (length[chain] < 0)
-        fail($sformatf("scan_out[%0d] never repeats the stream on scan_in[%0d] within %0d cycles",
-                       chain, chain, cycle));
+        fail($sformatf("scan_out[%0d] never repeats the stream on scan_in[%0d] within %0d cycles, and last toggled in cycle %0d",
+                       chain, chain, cycle, last_toggle[chain]));
       else if (checked[chain] < check_cycles && errors == 0)
         fail($sformatf("scan_out[%0d] was checked for only %0d bits", chain, checked[chain]));
     end
