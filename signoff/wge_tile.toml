@@ -1,5 +1,6 @@
 include = "signoff/wge_tile.limits.toml"
 design = "designs/wge_tile.json"
+patience = 3
 
 [files]
 synth = "build/wge_tile/results/asap7/wge_tile/base/1_2_yosys.v"
