@@ -15,8 +15,11 @@ set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
 
 # drivers and loads
-# the clock port gets no driving cell, because the tile's timing views would count it into every arc
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# the timing views are written without the clock's driving cell, which they would count into every arc
+if {![info exists ::timing_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
+}
 set_load 4 [all_outputs]
 
 # port budgets

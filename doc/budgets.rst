@@ -8,9 +8,9 @@ constraints), so before the clock tree is built it counts from the clock edge an
 from the mean insertion delay. A register whose own arrival differs from that mean is timed with
 its real arrival inside the level.
 
-Every input of both levels is driven by a ``BUFx2_ASAP7_75t_R``, and every output carries
-4 fF. The tile's clock port has no driving cell, because the tile's timing views would otherwise
-count it into every arc.
+Every input of both levels, the clock included, is driven by a ``BUFx2_ASAP7_75t_R``, and
+every output carries 4 fF. The tile's timing views are written without the clock's driving cell,
+because they would otherwise count it into every arc.
 
 Tile boundary paths
 -------------------

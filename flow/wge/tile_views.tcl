@@ -5,6 +5,7 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $::env(TILE_DATABASE)
 set ::clock_tree_built [expr {![string match 3_* [file tail $::env(TILE_DATABASE)]]}]
+set ::timing_views 1
 read_sdc $::env(TILE_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 if {[info exists ::env(TILE_SPEF)] && $::env(TILE_SPEF) ne ""} {
