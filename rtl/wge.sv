@@ -1,6 +1,4 @@
-module wge #(
-  parameter int LANES = 4
-) (
+module wge (
   input  logic          clk,
   input  logic          rst_n,
   input  logic          ctrl_clk,
@@ -42,6 +40,8 @@ module wge #(
   input  logic [5:0]    scan_in,
   output logic [5:0]    scan_out
 );
+
+  localparam int LANES = wge_pkg::TILE_LANES;
 
   logic                 rst_q;
 
@@ -367,9 +367,7 @@ module wge #(
   assign merge_last[8] = 1'b0;
   assign merge_data[8] = '0;
 
-  wge_tile #(
-    .LANES (LANES)
-  ) u_tile0 (
+  wge_tile u_tile0 (
     .clk             (clk),
     .rst_in_n        (tile_rst_n[0]),
     .rst_out_n       (tile_rst_n[1]),
@@ -394,9 +392,7 @@ module wge #(
     .scan_back_out   (scan_west[0])
   );
 
-  wge_tile #(
-    .LANES (LANES)
-  ) u_tile1 (
+  wge_tile u_tile1 (
     .clk             (clk),
     .rst_in_n        (tile_rst_n[1]),
     .rst_out_n       (tile_rst_n[2]),
@@ -421,9 +417,7 @@ module wge #(
     .scan_back_out   (scan_west[1])
   );
 
-  wge_tile #(
-    .LANES (LANES)
-  ) u_tile2 (
+  wge_tile u_tile2 (
     .clk             (clk),
     .rst_in_n        (tile_rst_n[2]),
     .rst_out_n       (tile_rst_n[3]),
@@ -448,9 +442,7 @@ module wge #(
     .scan_back_out   (scan_west[2])
   );
 
-  wge_tile #(
-    .LANES (LANES)
-  ) u_tile3 (
+  wge_tile u_tile3 (
     .clk             (clk),
     .rst_in_n        (tile_rst_n[3]),
     .rst_out_n       (tile_rst_n[4]),
@@ -475,9 +467,7 @@ module wge #(
     .scan_back_out   (scan_west[3])
   );
 
-  wge_tile #(
-    .LANES (LANES)
-  ) u_tile4 (
+  wge_tile u_tile4 (
     .clk             (clk),
     .rst_in_n        (tile_rst_n[4]),
     .rst_out_n       (tile_rst_n[5]),
@@ -502,9 +492,7 @@ module wge #(
     .scan_back_out   (scan_west[4])
   );
 
-  wge_tile #(
-    .LANES (LANES)
-  ) u_tile5 (
+  wge_tile u_tile5 (
     .clk             (clk),
     .rst_in_n        (tile_rst_n[5]),
     .rst_out_n       (tile_rst_n[6]),
@@ -529,9 +517,7 @@ module wge #(
     .scan_back_out   (scan_west[5])
   );
 
-  wge_tile #(
-    .LANES (LANES)
-  ) u_tile6 (
+  wge_tile u_tile6 (
     .clk             (clk),
     .rst_in_n        (tile_rst_n[6]),
     .rst_out_n       (tile_rst_n[7]),
@@ -557,9 +543,7 @@ module wge #(
   );
 
   // east end of the row
-  wge_tile #(
-    .LANES (LANES)
-  ) u_tile7 (
+  wge_tile u_tile7 (
     .clk             (clk),
     .rst_in_n        (tile_rst_n[7]),
     .rst_out_n       (),

@@ -10,6 +10,9 @@ package wge_pkg;
   localparam int GROUP_BEATS = 8;
   localparam int PRODUCTS = 4;
 
+  // lanes per tile; the tile is hardened at this count, so the top overrides no tile parameter
+  localparam int TILE_LANES = 4;
+
   // fp32 constants
   localparam logic [31:0] FP32_QNAN = 32'h7FC0_0000;
   localparam logic [31:0] FP32_NEG_ZERO = 32'h8000_0000;

@@ -1,7 +1,7 @@
 module wge_tile
   import wge_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = TILE_LANES
 ) (
   input  logic                 clk,
   input  logic                 rst_in_n,
