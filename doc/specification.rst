@@ -1116,6 +1116,14 @@ inputs come from the row registers in the pair channel next to the pins, so they
 60 ps of setup, and the read path (218 ps from clock to output in a 1,111 ps cycle) gains them.
 The hold-buffer limit applies at each level.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 7189a5a (20 December 2026), the first commit at which the tile
+passed its whole sign-off design check as a hardened block. The outline above was fixed with it.
+After the freeze an RTL change needs a reason from a report, a review or a failing test, and its
+commit names that reason.
+
 Implementation targets
 ----------------------
 

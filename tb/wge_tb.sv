@@ -165,6 +165,14 @@ module wge_tb;
     .errors         (sink_errors)
   );
 
+  // the engine's assertions judge only states that a reset has reached, and gate-level runs start
+  // from random register values, so the assertions stay off until the power-on resets end
+  initial begin
+    $assertoff;
+    wait (rst_n && ctrl_rst_n);
+    $asserton;
+  end
+
   // clocks
   initial begin
     int low_ps;
