@@ -69,7 +69,13 @@ failed from random and all-ones starts, at the first clock edge, on an assertion
 
 The assertion is guarded by the top's reset register, which itself starts at a random value, so
 it judged the random state before any reset. The testbench now turns the engine's assertions off
-until the power-on resets end. The run that checks this is recorded in the README.
+until the power-on resets end (commit ab9aff7). With that, gatesim passed 22 of 22 runs
+alone, and a third whole run on the same database passed::
+
+    SIGNOFF PASS wge_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels,
+    goals, faults, record
+
+Its figures are those of the table above and stand in runs/signoff.csv.
 
 Not checked
 -----------

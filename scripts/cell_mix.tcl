@@ -70,12 +70,11 @@ foreach instance [$block getInsts] {
     }
   }
   set box [$instance getBBox]
-  if {$type eq "BLOCK" && $level eq "wge" && [$box xMin] >= $region_east} {
-    continue
-  }
   if {([$box xMin] + [$box xMax]) / 2 >= $region_east} {
-    incr outside
-    set outside_area [expr {$outside_area + $size}]
+    if {$type ne "BLOCK"} {
+      incr outside
+      set outside_area [expr {$outside_area + $size}]
+    }
     continue
   }
   set used [expr {$used + $size}]

@@ -17,41 +17,50 @@ proc spread {latencies} {
   return [list [llength $values] $low $mean $high [expr {$high - $low}]]
 }
 
-set tile_names [lmap tile $tiles {get_full_name $tile}]
-set report {}
-set misses {}
+set falling {}
+foreach clock [all_clocks] {
+  foreach pin [all_registers -clock_pins -fall_clock $clock] {
+    dict set falling [get_full_name $pin] 1
+  }
+}
+
+# latency at every register clock pin, midway between the early and the late arrival
+set arrivals {}
 set unmeasured {}
-foreach {clock_name target} $insertion_targets {
-  set clock [get_clocks -quiet $clock_name]
-  if {$clock eq ""} {
-    lappend unmeasured "$clock_name: no such clock"
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1} {
+    lappend unmeasured "$name: reached by [llength $clocks] clocks"
     continue
   }
-
-  # latency at every register clock pin, midway between the early and the late arrival
-  set groups {}
-  foreach edge {rise fall} {
-    set edge_time [sta::time_sta_ui [$clock time $edge]]
-    foreach pin [all_registers -clock_pins -${edge}_clock $clock] {
-      set name [get_full_name $pin]
-      set clocks [lmap one [get_property $pin clocks] {get_full_name $one}]
-      set early [get_property $pin arrival_min_$edge]
-      set late [get_property $pin arrival_max_$edge]
-      if {[llength $clocks] != 1 || ![string is double -strict $early] || ![string is double -strict $late]
-          || abs($late) > 1e15} {
-        lappend unmeasured "$name: no single arrival of $clock_name ([join $clocks { }])"
-        continue
-      }
-      if {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_memory]} {
-        set group sram
-      } elseif {[regexp {^([^/]+)/} $name -> instance] && $instance in $tile_names} {
-        set group $instance
-      } else {
-        set group top
-      }
-      dict set groups $group $name [expr {($early + $late) / 2.0 - $edge_time}]
-    }
+  set clock [lindex $clocks 0]
+  set edge [expr {[dict exists $falling $name] ? "fall" : "rise"}]
+  set early [get_property $pin arrival_min_$edge]
+  set late [get_property $pin arrival_max_$edge]
+  if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e15} {
+    lappend unmeasured "$name: no arrival"
+    continue
   }
+  if {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_memory]} {
+    set group sram
+  } elseif {[regexp {^([^/]+)/} $name -> instance] && $instance in $tile_names} {
+    set group $instance
+  } else {
+    set group top
+  }
+  dict set arrivals [get_full_name $clock] $group $name \
+    [expr {($early + $late) / 2.0 - [sta::time_sta_ui [$clock time $edge]]}]
+}
+
+set report {}
+set misses {}
+foreach {clock_name target} $insertion_targets {
+  if {![dict exists $arrivals $clock_name]} {
+    lappend unmeasured "$clock_name: reaches no register"
+    continue
+  }
+  set groups [dict get $arrivals $clock_name]
   set engine {}
   dict for {group latencies} $groups {
     if {$group ne "sram"} {
@@ -120,8 +129,11 @@ foreach {clock_name target} $insertion_targets {
 }
 
 lappend report "latency in ps at the slow corner in func mode, propagated, midway between early and late arrival"
-foreach line $unmeasured {
-  lappend report "NOT MEASURED $line"
+if {[llength $unmeasured]} {
+  lappend report "NOT MEASURED [llength $unmeasured] register clock pins or clocks, among them:"
+  foreach line [lrange $unmeasured 0 9] {
+    lappend report "  $line"
+  }
 }
 foreach line $misses {
   lappend report "MISSED $line"

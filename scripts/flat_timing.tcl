@@ -43,6 +43,7 @@ set tiles [get_cells -quiet -filter "ref_name == wge_tile" *]
 if {![llength $tiles]} {
   error "wge links no wge_tile instance"
 }
+set tile_names [lmap tile $tiles {get_full_name $tile}]
 
 # parasitics, the top's and one copy of the tile's for every instance
 if {$parasitics eq "spef"} {
@@ -51,7 +52,7 @@ if {$parasitics eq "spef"} {
     read_spef -path [get_full_name $tile] $tile_spef
   }
 
-  # an unconnected input port has no net in the SPEF, so only drivers with loads count
+  # unconnected ports and the tree builder's dummy loads drive no net, so only drivers with loads count
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
@@ -61,19 +62,27 @@ if {$parasitics eq "spef"} {
     if {$name eq "" || [string match Found* $name]} {
       continue
     }
-    if {[regexp {^(u_tile\d+)/} $name -> instance]} {
-      dict incr missing $instance
-    } elseif {[string first / $name] < 0} {
+    if {[string first / $name] < 0} {
       set net [get_nets -quiet $name]
-      if {$net eq "" || [llength [get_pins -quiet -of_objects $net]]} {
-        dict incr missing top
-      }
+      set loads [expr {$net eq "" ? 1 : [llength [get_pins -quiet -of_objects $net]]}]
     } else {
-      dict incr missing top
+      set pin [get_pins -quiet $name]
+      set loads 1
+      if {$pin ne ""} {
+        set net [get_nets -quiet -of_objects $pin]
+        set loads [expr {$net in {"" NULL} ? 0 : [llength [get_pins -quiet -of_objects $net]] - 1}]
+      }
     }
+    if {$loads <= 0} {
+      continue
+    }
+    if {![regexp {^([^/]+)/} $name -> part] || $part ni $tile_names} {
+      set part top
+    }
+    dict lappend missing $part $name
   }
-  dict for {part count} $missing {
-    puts "no parasitics: $part, $count drivers"
+  dict for {part names} $missing {
+    puts "no parasitics: $part, [llength $names] drivers ([join [lrange $names 0 2] {, }])"
   }
   if {[dict size $missing]} {
     error "parasitics are missing on [join [dict keys $missing] {, }]"
@@ -120,8 +129,7 @@ report_checks -path_delay min -group_path_count $path_count -format full_clock_e
 set boundary [open $paths a]
 puts $boundary "\nworst slack of paths through each tile's pins (ps)\n"
 puts $boundary [format "%-8s %10s %10s" tile setup hold]
-foreach tile $tiles {
-  set name [get_full_name $tile]
+foreach name $tile_names {
   set worst {}
   foreach side {max min} {
     set slack ""
@@ -137,6 +145,11 @@ foreach tile $tiles {
   puts $boundary [format "%-8s %10s %10s" $name {*}$worst]
 }
 close $boundary
+set tile_pins [get_pins [lmap name $tile_names {format %s/* $name}]]
+report_checks -path_delay max -through $tile_pins -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+  >> $paths
+report_checks -path_delay min -through $tile_pins -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+  >> $paths
 
 # one row of the summary, in place of an earlier one for this mode and corner
 set summary $out/flat_timing.txt
@@ -156,7 +169,7 @@ lappend rows [format "%-6s %-6s %10s %12s %8s %10s %12s %8s %-10s %s" $timing_mo
   $setup_failing $hold_worst $hold_total $hold_failing $parasitics $result]
 set handle [open $summary w]
 puts $handle "flat timing of wge with wge_tile, slack in ps\n$header"
-puts $handle [join $rows \n]
+puts $handle [join [lsort -index 0 [lsort -decreasing -index 1 $rows]] \n]
 close $handle
 puts "$header\n[lindex $rows end]"
 

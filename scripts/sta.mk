@@ -33,7 +33,7 @@ flat-timing:
 	$(foreach run,$(FLAT_RUNS),echo "flat timing $(run)"; \
 	  $(call flat_session,$(firstword $(subst -, ,$(run))),$(lastword $(subst -, ,$(run)))) \
 	  FLAT_CHECK=$(FLAT_CHECK) $(flat_sta) scripts/flat_timing.tcl > $(STA_DIR)/flat/$(run).log 2>&1 \
-	  || { status=1; tail -n 3 $(STA_DIR)/flat/$(run).log; };) \
+	  || { status=1; grep -h "^Error" $(STA_DIR)/flat/$(run).log; };) \
 	if [ -f $(STA_DIR)/flat_timing.txt ]; then cat $(STA_DIR)/flat_timing.txt; fi; \
 	exit $$status
 
@@ -42,7 +42,7 @@ clock-tree:
 	@rm -f $(STA_DIR)/clock_tree.txt
 	@$(call flat_session,func,slow) CLOCK_CHECK=$(CLOCK_CHECK) $(flat_sta) scripts/clock_tree.tcl \
 	  > $(STA_DIR)/clock_tree.log 2>&1; status=$$?; \
-	if [ -f $(STA_DIR)/clock_tree.txt ]; then cat $(STA_DIR)/clock_tree.txt; else tail -n 3 $(STA_DIR)/clock_tree.log; fi; \
+	if [ -f $(STA_DIR)/clock_tree.txt ]; then cat $(STA_DIR)/clock_tree.txt; else grep -h "^Error" $(STA_DIR)/clock_tree.log; fi; \
 	exit $$status
 
 # cell mix of a routed level, or of both
@@ -62,5 +62,5 @@ cell-mix:
 	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/cell_mix.tcl > $(STA_DIR)/cell_mix_$(level).log 2>&1 \
 	  || status=1; \
 	  if [ -f $(STA_DIR)/cell_mix_$(level).txt ]; then cat $(STA_DIR)/cell_mix_$(level).txt; \
-	  else tail -n 3 $(STA_DIR)/cell_mix_$(level).log; fi; echo;) \
+	  else grep -h "^Error" $(STA_DIR)/cell_mix_$(level).log; fi; echo;) \
 	exit $$status
