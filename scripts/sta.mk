@@ -17,10 +17,13 @@ sta_libraries = $(shell MAKEFLAGS= $(MAKE) --no-print-directory -f $(FLOW_HOME)/
   DESIGN_CONFIG=$(CURDIR)/flow/wge_tile/config.mk WORK_HOME=$(CURDIR)/$(STA_DIR)/flow print-$(1)_LIB_FILES \
   | sed 's/^[A-Z_]*: //') $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 
+# sign-off names its parasitics by process corner
+spef_name = $(if $(filter fast,$(1)),FF,SS)
+
 flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) \
   FLAT_LIBS="$(call sta_libraries,$(if $(filter fast,$(2)),FAST,SLOW))" \
   TOP_NETLIST=$(TOP_NETLIST) TILE_NETLIST=$(TILE_NETLIST) \
-  TOP_SPEF=$(TOP_PARASITICS)/$(2).spef TILE_SPEF=$(TILE_PARASITICS)/$(2).spef \
+  TOP_SPEF=$(TOP_PARASITICS)/$(call spef_name,$(2)).spef TILE_SPEF=$(TILE_PARASITICS)/$(call spef_name,$(2)).spef \
   FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_OUT=$(STA_DIR)
 flat_sta = sta -no_init -no_splash -threads $(THREADS) -exit
 

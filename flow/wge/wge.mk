@@ -85,3 +85,12 @@ handoff: $(top_results)/6_final.odb $(tile_views)/wge_tile.lef
 # the top's bump sites, printed for the [power] table of signoff/wge.toml
 bump-sites: $(top_results)/3_3_place_gp.odb
 	TOP_DATABASE=$(top_results)/2_floorplan.odb openroad -no_init -exit scripts/bump_sites.tcl | grep '^sources'
+
+# every level to GDS, the sign-off command on each, and the project's own sign-off scripts
+.PHONY: signoff
+signoff: top handoff
+	signoff run signoff/wge_tile.toml --out build/signoff/wge_tile -j $(THREADS)
+	signoff run signoff/wge.toml --out build/signoff/wge -j $(THREADS)
+	python3 scripts/check_tile_edges.py $(tile_results)/6_final.odb
+	python3 scripts/check_scan_chains.py wge_tile $(tile_results)/6_final.odb
+	$(MAKE) --no-print-directory scan-shift reset-x cell-mix clock-tree flat-timing
