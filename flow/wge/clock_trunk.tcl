@@ -1,7 +1,9 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set trunk_cell BUFx16f_ASAP7_75t_L
-set repeater_spacing 110
+
+# the trunk runs the length of the engine, and SLVT buffers take about 80 ps off it at the slow corner
+set ::trunk_cell BUFx12f_ASAP7_75t_SL
+set ::repeater_spacing 130
 
 proc pin_x {pin} {
   return [ord::dbu_to_microns [lindex [[sta::sta_to_db_pin $pin] getAvgXY] 1]]
@@ -11,60 +13,117 @@ proc output_net {buffer} {
   return [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
 }
 
-# the SRAMs hang on the core tree after it is built, about 60 ps ahead of their registers; left on
-# the clock net, the tree builder would balance them with the tile pins on its macro tree
+# repeaters in front of a load pin at the given places along the strip, in the order the clock passes them
+proc repeaters {pin places} {
+  foreach x $places {
+    insert_buffer -load_pins $pin -buffer_cell $::trunk_cell -location [list $x $::trunk_y] \
+      -buffer_name clk_trunk -net_name clk_trunk
+  }
+}
+
+# the SRAMs hang on the core tree once it is built, about 60 ps ahead of their registers; left on the
+# clock net, the tree builder would balance them with the tile pins on its macro tree
 foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x128"] -filter "name == clk"] {
   disconnect_pin clk $pin
 }
 
-# the trunk runs in the middle row of the south strip
+# trunk buffers in the middle row of the south strip
 set strip_rows {}
 foreach row [$block getRows] {
   if {[[$row getBBox] yMax] <= round($::env(STRIP_HEIGHT) * $dbu)} {
     lappend strip_rows [[$row getBBox] yMin]
   }
 }
-set trunk_y [ord::dbu_to_microns [lindex [lsort -integer -unique $strip_rows] [expr {[llength [lsort -unique $strip_rows]] / 2}]]]
+set strip_rows [lsort -integer -unique $strip_rows]
+set ::trunk_y [ord::dbu_to_microns [lindex $strip_rows [expr {[llength $strip_rows] / 2}]]]
 
-# root buffers next to the clock pins
+# tile clock pins from west to east; the top's own trees start just west of tile 0's
+set tile_pins {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == wge_tile" *] -filter "name == clk"] {
+  lappend tile_pins [list [pin_x $pin] $pin]
+}
+set tile_pins [lmap entry [lsort -real -index 0 $tile_pins] {lindex $entry 1}]
+set region_x [expr {[pin_x [lindex $tile_pins 0]] - 4}]
+
+# core clock root at the pin, and the tap of the top's core tree, which takes every sink but the tiles
 set clock_x [ord::dbu_to_microns [[[$block findBTerm clk] getBBox] xMax]]
-set root [insert_buffer -net clk -buffer_cell $trunk_cell -location [list [expr {$clock_x + 2}] $trunk_y] \
+set root [insert_buffer -net clk -buffer_cell $::trunk_cell -location [list [expr {$clock_x + 2}] $::trunk_y] \
   -buffer_name clk_root -net_name clk_root]
-set control_x [ord::dbu_to_microns [[[$block findBTerm ctrl_clk] getBBox] xMax]]
-set control_root [insert_buffer -net ctrl_clk -buffer_cell $trunk_cell \
-  -location [list [expr {$control_x + 2}] $trunk_y] -buffer_name ctrl_clk_root -net_name ctrl_clk_root]
-
-# the top region's own tree gets a tap of its own, so that its delay can be matched to the tiles'
-set tile_pins [get_pins -of_objects [get_cells -filter "ref_name == wge_tile" *] -filter "name == clk"]
-set tile_pins [lsort -real -index 0 [lmap pin $tile_pins {list [pin_x $pin] $pin}]]
-set tile_pins [lmap entry $tile_pins {lindex $entry 1}]
 set region_loads {}
 foreach pin [get_pins -of_objects [output_net $root] -filter "direction == input"] {
   if {[lsearch -exact $tile_pins $pin] < 0} {
     lappend region_loads $pin
   }
 }
-set region [insert_buffer -net [output_net $root] -load_pins $region_loads -buffer_cell $trunk_cell \
-  -location [list [expr {$clock_x + 4}] $trunk_y] -buffer_name clk_region -net_name clk_region]
+set region [insert_buffer -load_pins $region_loads -buffer_cell $::trunk_cell -location [list $region_x $::trunk_y] \
+  -buffer_name clk_region -net_name clk_region]
 
 # a binary tree over the tile clock pins; each node sits midway between its two halves, so every tap
 # sees the same buffers and the same wire, and long spans get evenly spaced repeaters
 proc trunk_branch {net pins} {
-  global trunk_cell trunk_y repeater_spacing
-  set driver [get_pins -of_objects $net -filter "direction == output"]
-  set from_x [pin_x $driver]
+  set from_x [pin_x [get_pins -of_objects $net -filter "direction == output"]]
   set x [expr {([pin_x [lindex $pins 0]] + [pin_x [lindex $pins end]]) / 2}]
-  set steps [expr {max(1, int(ceil(abs($x - $from_x) / $repeater_spacing)))}]
+  set steps [expr {max(1, int(ceil(abs($x - $from_x) / $::repeater_spacing)))}]
   for {set step 1} {$step <= $steps} {incr step} {
     set step_x [expr {$from_x + ($x - $from_x) * $step / $steps}]
-    set buffer [insert_buffer -net $net -load_pins $pins -buffer_cell $trunk_cell -location [list $step_x $trunk_y] \
+    set buffer [insert_buffer -load_pins $pins -buffer_cell $::trunk_cell -location [list $step_x $::trunk_y] \
       -buffer_name clk_trunk -net_name clk_trunk]
-    set net [output_net $buffer]
   }
   if {[llength $pins] > 1} {
     set half [expr {[llength $pins] / 2}]
-    trunk_branch $net [lrange $pins 0 [expr {$half - 1}]]
-    trunk_branch $net [lrange $pins $half end]
+    trunk_branch [output_net $buffer] [lrange $pins 0 [expr {$half - 1}]]
+    trunk_branch [output_net $buffer] [lrange $pins $half end]
   }
+  return $buffer
 }
-trunk_branch [output_net $root] $tile_pins
+set center [trunk_branch [output_net $root] $tile_pins]
+[sta::sta_to_db_inst $center] rename clk_center
+set center_pin [get_pins -of_objects $center -filter "direction == input"]
+set center_x [pin_x $center_pin]
+
+# the region tap is a ninth branch of the trunk, taken in front of its centre node and run back west
+# with the same repeaters: its clock then crosses as much wire as the tiles', whose delay stays put at
+# the fast corner while the cells' shrinks, so the two keep pace at every corner
+set region_pin [get_pins -of_objects $region -filter "direction == input"]
+disconnect_pin [output_net $root] $region_pin
+connect_pin [get_nets -of_objects $center_pin] $region_pin
+set steps [expr {int(ceil(($center_x - $region_x) / $::repeater_spacing))}]
+set places {}
+for {set step 0} {$step < $steps} {incr step} {
+  lappend places [expr {$center_x - ($center_x - $region_x) * $step / $steps}]
+}
+repeaters $region_pin $places
+
+# the control clock runs the same way, out to the trunk's centre and back to a tap of its own beside
+# the region tap; the crossings between the two clocks then see the same wire on both sides and keep
+# their relation at every corner
+set control_x [ord::dbu_to_microns [[[$block findBTerm ctrl_clk] getBBox] xMax]]
+set control [insert_buffer -net ctrl_clk -buffer_cell $::trunk_cell -location [list $region_x $::trunk_y] \
+  -buffer_name ctrl_clk_tap -net_name ctrl_clk_tap]
+set places {}
+set steps [expr {int(ceil(($center_x - $control_x) / $::repeater_spacing))}]
+for {set step 0} {$step <= $steps} {incr step} {
+  lappend places [expr {$control_x + 2 + ($center_x - $control_x - 2) * $step / $steps}]
+}
+set steps [expr {int(ceil(($center_x - $region_x) / $::repeater_spacing))}]
+for {set step 1} {$step < $steps} {incr step} {
+  lappend places [expr {$center_x - ($center_x - $region_x) * $step / $steps}]
+}
+repeaters [get_pins -of_objects $control -filter "direction == input"] $places
+
+# the tree builder leaves alone any net that a buffer from timing repair drives, so the two tap
+# buffers are marked as netlist cells
+foreach buffer [list $region $control] {
+  [sta::sta_to_db_inst $buffer] setSourceType NETLIST
+}
+
+# the stock step builds trees below the two taps and the clock gates only; without the list it would
+# buffer the trunk again
+set tree_nets [list [output_net $region] [output_net $control]]
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  lappend tree_nets [output_net $gate]
+}
+set tree_names [join [lmap net $tree_nets {[sta::sta_to_db_net $net] getName}]]
+set ::env(CTS_ARGS) [list -clk_nets $tree_names -sink_clustering_enable]
+utl::info FLW 920 "clock trunk: [llength [get_cells clk_trunk*]] buffers to [llength $tile_pins] tiles and\
+  the two taps, [llength $tree_nets] nets left to the tree builder"

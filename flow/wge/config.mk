@@ -60,3 +60,18 @@ export FEED_BAND_WIDTH = 8
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(top_flow)/global_route.tcl
+
+# clock tree
+export PRE_CTS_TCL = $(top_flow)/clock_trunk.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TIMING_SDC = $(SDC_FILE)
+export POST_CTS_TCL = $(top_flow)/cts.tcl
+# the trunk and the upper tree levels are estimated on M6
+export MIN_CLK_ROUTING_LAYER = M6
+
+# detailed route
+export POST_DETAIL_ROUTE_TCL = $(top_flow)/route_names.tcl
+
+# stream-out with the routed tile's layout; the SRAM is an abstract without one
+export ADDITIONAL_GDS = $(project)/build/wge_tile/results/asap7/wge_tile/base/6_final.gds
+export GDS_ALLOW_EMPTY = fakeram_.*|DFFHQN[VH][24].*
