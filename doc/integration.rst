@@ -40,7 +40,9 @@ Connections
      - west
      - The cluster's test controller. Tie ``scan_en`` and ``test_mode`` to 0 outside test.
 
-The supplies VDD and VSS are taken on M9 at the bump sites of the engine's power plan.
+The supplies VDD and VSS are taken on M9 at the bump sites of the engine's power plan, one on
+every M9 strap: VDD bumps 28.84 um from the south edge and VSS bumps 86.51 um from it, each rail's
+bumps 43.52 um apart along the engine (``make bump-sites`` prints them).
 
 Clocks
 ------
@@ -51,6 +53,7 @@ at the engine's pins, since every crossing between the domains is timed on that 
 there are no synchronizers. Any offset between the two at the pins comes out of the 8 ps hold
 uncertainty. The engine's trees add 595 ps on ``clk`` and 714 ps on ``ctrl_clk`` from the pins
 to the registers at the slow corner, which matches the insertion of the neighbouring blocks.
+The first routed pass misses both figures; the README gives the measured insertion.
 
 In ``shift`` both clock pins carry the same 5 ns clock with ``scan_en`` and ``test_mode`` at 1.
 
