@@ -57,9 +57,11 @@ early: tile-place top-synth
 # layout pictures for the README and the run records, from make top-report; reduced with ImageMagick
 placed = build/wge/reports/asap7/wge/base/placed
 
+PICTURE_RUN ?= top-place-2
+
 pictures:
 	cp $(placed)/top_place.png doc/images/wge_placed.png
-	convert $(placed)/top_region.png -resize 1000x -colors 64 runs/images/top_region_placed.png
+	convert $(placed)/top_region.png -resize 1000x -colors 64 runs/images/$(PICTURE_RUN)_region.png
 
 -include flow/wge/wge.mk
 include tb/sim.mk

@@ -94,3 +94,27 @@ Not covered
 No clock tree, hold repair, IR drop or detailed routing was run. The tile's views have no
 typical corner yet, so the top's sign-off configuration does not name them, and the early
 sign-off judged no path into a tile.
+
+Run top-place-2, on the frozen outline
+--------------------------------------
+
+The same flow placed the top on the outline derived at freeze (922.8 x 115.35 um, region
+188.92 um wide, commit f77201f), with the placed tile's abstract of 85.86 x 109.35 um. The SRAMs
+keep their pairs at the south-west corner, and the band of about 26 um above them now holds
+logic. The operand pins are packed against the east end of the region and reach over the east
+SRAM pair.
+
+============================  ============================================
+item                          figure
+============================  ============================================
+region utilization            49.5 % (``make check-top``, 0 problems)
+cells                         36,054, 17.1 % SLVT
+placed WNS / TNS at SS        -49.0 ps / -49.0 ps (``axil_rvalid``)
+============================  ============================================
+
+The only setup miss is again the control reset's gating of ``axil_rvalid``, a NOR2x1 driving the
+output pin over a long wire before any repair; the repair after the clock tree met it (run
+top-route-1). With ideal clocks the SRAM inputs miss their 50 ps hold by up to 15.5 ps at the
+fast corner, which the SRAMs' earlier clock tap is there to cover.
+
+.. image:: images/top-place-2_region.png

@@ -10,7 +10,7 @@ the tile `wge_tile` and the top `wge`.
 
 ![placed engine: SRAM pairs and top region at the west end, tile row to the east](doc/images/wge_placed.png)
 
-The picture is the placed engine of run top-place (commit 2615640), made by `make top-report` and `make pictures`.
+The picture is the placed engine of run top-place-2 (commit f77201f, the frozen outline), made by `make top-report` and `make pictures`.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and [doc/integration.rst](doc/integration.rst) has the
