@@ -68,7 +68,11 @@ sessions of about 4.7 GB each and a second router in a scratch folder were runni
 a 47 GB machine. Nothing of that run was kept, since the router writes its database only at the
 end.
 
-DETAILED_ROUTE_2
+A second detailed route started from the same global route with fourteen threads and nothing
+else of size beside it, limited by ``DETAILED_ROUTE_END_ITERATION=1`` on the command line so that
+it would end sooner. Its first pass again left 13,575 violations, in 27 minutes. It was then
+still in its second pass, which had taken 40 minutes in the first run, and was stopped by hand
+so that the work could land. The top therefore has no routed database, GDS or sign-off run yet.
 
 Flat timing on the global route
 -------------------------------
@@ -100,4 +104,11 @@ of skew between the address generators and tile 6's feed staging, 853 ps on ``ct
 SRAM clock pins about 72 ps ahead of the top's registers. These figures rest on wire estimates
 for the top and are not sign-off results.
 
-SIGNOFF
+Not checked
+-----------
+
+No detailed routing completed, so there is no DRC, LVS, IR drop, power or sign-off timing of the
+top, and the scan shift simulation has run on the placed netlists only. The violations of the
+first pass were not broken down by rule, because the router writes its report only when it
+ends. The next run needs the router alone on the machine, about 80 minutes of it, and a look at
+where the first pass leaves its violations before more passes are spent.

@@ -18,10 +18,13 @@ integration notes.
 
 ## Status
 
-The tile `wge_tile` is signed off: `signoff run signoff/wge_tile.toml` gave SIGNOFF PASS (26
-checks) on the routed tile of run tile-route-2. The top `wge` has its clock trees and global route (run top-route-1) but no routed database yet, so its whole sign-off run and the flat timing on sign-off parasitics are still open. The RTL is frozen at
-commit 7189a5a, and the outline derived at the freeze is 922.8 x 115.35 um (8:1), with tiles of
-85.86 x 109.35 um. Open items stand in signoff/pending.
+The engine is not signed off. The tile `wge_tile` is: `signoff run signoff/wge_tile.toml` gave
+SIGNOFF PASS (26 checks) on the routed tile of run tile-route-2. The top `wge` has its clock trees
+and global route (run top-route-1) but no routed database yet, because its detailed route did not
+complete, so its whole sign-off run, the scan shift through the routed engine and flat timing on
+sign-off parasitics are still open. The RTL is frozen at commit 7189a5a, and the outline derived
+at the freeze is 922.8 x 115.35 um (8:1), with tiles of 85.86 x 109.35 um. Open items stand in
+signoff/pending.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
@@ -54,8 +57,9 @@ scan chains and the four-state reset simulation, which the command does not meas
 ## Known weaknesses
 
 - The top is not routed. Its first detailed route was stopped by the kernel for lack of memory
-  (runs/top-route-1.rst), so the top has no GDS, no whole sign-off run, and flat timing rests on
-  the top's global-route estimates.
+  after 77 minutes and a second one by hand in its second pass (runs/top-route-1.rst), so the top
+  has no GDS and no whole sign-off run, and flat timing rests on the top's global-route
+  estimates. Its first routing pass leaves 13,575 violations, against 11,136 on the tile.
 - The core clock misses its insertion target: 733 ps against 595 ps across the engine in flat
   timing, and 649 to 655 ps in the flow's own estimate. The trunk to tile 7 and the top's own tree
   of 5,505 registers take about 650 ps before any root delay. The control clock reads 853 ps
