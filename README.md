@@ -115,7 +115,7 @@ and installs pytest.
 | `make bump-sites` | the top's bump sites for the sign-off configuration |
 
 `THREADS` sets the thread count of every tool (default 4); results repeat at a fixed count.
-The runs recorded here used eight threads for the tile and six to ten for the top.
+The runs recorded here used eight threads for the tile and six to fourteen for the top.
 
 ## Layout
 
