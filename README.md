@@ -66,11 +66,11 @@ scan chains and the four-state reset simulation, which the command does not meas
   against 714 ps in flat timing and 709 ps in the flow's estimate, and skew reads 102.8 ps.
 - Flat timing on those estimates misses hold at the fast corner: -57.2 ps on 541 endpoints from
   the operand return inputs into the opret feed register, and -49.0 ps in shift mode from
-  ``res_ready`` into the result buffer.
+  `res_ready` into the result buffer.
 - The top region grew 20 % in cell area from placement to global route, against the 12 % that the
   outline allowed, and stands at 54.4 % against 52 %. Its hold buffers take 7.80 % of its cell
   area, close to the 8 % limit, most of them on the core-to-control crossings.
-- The tile's worst hold slack at the fast corner is +0.3 ps alone and +0.7 ps through ``u_tile0``'s
+- The tile's worst hold slack at the fast corner is +0.3 ps alone and +0.7 ps through `u_tile0`'s
   pins in flat timing, which leaves no margin.
 - Two mutants survive and are shown equivalent to the RTL (runs/bench-mutants.rst).
 - The bench runs at LANES = 4 only; three lanes are covered by the reference model's cases.
