@@ -70,6 +70,9 @@ scan chains and the four-state reset simulation, which the command does not meas
 - The top region grew 20 % in cell area from placement to global route, against the 12 % that the
   outline allowed, and stands at 54.4 % against 52 %. Its hold buffers take 7.80 % of its cell
   area, close to the 8 % limit, most of them on the core-to-control crossings.
+- The top's flow reads its functional constraints, which hold `scan_en` at 0, so repair left the
+  scan enable net of 5,972 loads unbuffered: the global route shows 5,973 pins over their slew
+  limit. The top needs a flow mode like the tile's, in which `scan_en` is timed.
 - The tile's worst hold slack at the fast corner is +0.3 ps alone and +0.7 ps through `u_tile0`'s
   pins in flat timing, which leaves no margin.
 - Two mutants survive and are shown equivalent to the RTL (runs/bench-mutants.rst).
