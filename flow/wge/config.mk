@@ -20,7 +20,7 @@ export FAST_LIB_FILES += $(TILE_VIEWS)/wge_tile_fast.lib $(sram_lib)
 export VERILOG_FILES = $(sort $(wildcard $(project)/rtl/*.sv))
 export SYNTH_BLACKBOXES = wge_tile
 export SYNTH_CANONICALIZE_TCL = $(top_flow)/synth_tile_box.tcl
-export SDC_FILE = $(project)/constraints/wge_func.sdc
+export SDC_FILE = $(project)/constraints/wge_flow.sdc
 
 # floorplan
 export REGION_WIDTH = 188.92

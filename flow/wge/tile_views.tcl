@@ -10,6 +10,9 @@ read_sdc $::env(TILE_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 if {[info exists ::env(TILE_SPEF)] && $::env(TILE_SPEF) ne ""} {
   read_spef $::env(TILE_SPEF)
+} elseif {[string match 5_* [file tail $::env(TILE_DATABASE)]]} {
+  # a globally routed tile, whose views let the top build its clock tree before the tile is routed
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }
