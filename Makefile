@@ -36,7 +36,7 @@ check-tile: tile-place
 	python3 scripts/check_scan_chains.py wge_tile $(tile_results)/3_3_place_gp.odb
 
 # model, cases and bench
-.PHONY: cases cases-check test function early pictures
+.PHONY: cases cases-check test function early pictures route-pictures
 
 cases:
 	python3 model/make_cases.py
@@ -62,6 +62,17 @@ PICTURE_RUN ?= top-place-2
 pictures:
 	cp $(placed)/top_place.png doc/images/wge_placed.png
 	convert $(placed)/top_region.png -resize 1000x -colors 64 runs/images/$(PICTURE_RUN)_region.png
+
+# routed layout pictures from the flow's final reports, for the run records
+TILE_ROUTE_RUN ?= tile-route-3
+TOP_ROUTE_RUN ?= top-route-2
+TOP_ROUTE_VARIANT ?= base
+tile_reports = build/wge_tile/reports/asap7/wge_tile/base
+top_reports = build/wge/reports/asap7/wge/$(TOP_ROUTE_VARIANT)
+
+route-pictures:
+	convert $(tile_reports)/final_routing.webp.png -resize 600x -colors 64 runs/images/$(TILE_ROUTE_RUN)_routing.png
+	convert $(top_reports)/final_routing.webp.png -resize 1600x -colors 64 runs/images/$(TOP_ROUTE_RUN)_routing.png
 
 -include flow/wge/wge.mk
 include tb/sim.mk

@@ -727,6 +727,12 @@ Modes
    * - ``shift``
      - Both clock pins at 200 MHz (5 ns), rising together, with ``scan_en`` and ``test_mode``
        at 1.
+   * - ``flow``
+     - Read by the place-and-route flow of each level only, never by sign-off: the functional
+       clocks with ``scan_en`` left free and timed against the core clock with the whole cycle,
+       so that it gets its buffer tree and the shift paths get hold repair with the functional
+       ones. ``test_mode`` stays at 0 (``constraints/wge_flow.sdc``, and ``constraints/wge_tile.sdc``
+       with no mode set).
 
 Every flop is a scan flop. The scan ports stand in the RTL, and the chains are stitched by the
 flow. There are six chains. Chains 0 to 3 run east through the tiles and come back west, chain

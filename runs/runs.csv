@@ -14,3 +14,4 @@ tile-route-1,wge_tile,d84edb0 with the clock tree hook,global route (stopped),4,
 top-place-2,wge,f77201f,global placement,4,36054,,49.5 (region),-49.0,-49.0,,,,runs/top-place.rst
 tile-route-2,wge_tile,8e59125,GDS and whole sign-off (PASS),4,35760,5083.8,57.1,+46.5,0,+0.3,0,0 (13899 stock markers),runs/tile-route-2.rst
 top-route-1,wge,4f9edc4,global route; detailed route stopped twice (out of memory; by hand),4,45704,6060.0,54.4 (region),+6.1 (flow estimate),0,-3.4 (flow estimate),0,,runs/top-route-1.rst
+tile-route-3,wge_tile,dd88d7a,GDS and whole sign-off (PASS),4,35217,5046.6,56.7,+52.8,0,+2.6,0,0 (13554 stock markers),runs/tile-route-3.rst

@@ -1,14 +1,14 @@
 name,figure,value
 wge_tile,bench_block_cycles,256
-wge_tile,cell_area_um2,5083.81
+wge_tile,cell_area_um2,5046.58
 wge_tile,core_area_um2,8971.8
 wge_tile,die_area_um2,9388.79
 wge_tile,excepted_endpoints,0
 wge_tile,exceptions,2
-wge_tile,hold_slack_ns,0.000318
+wge_tile,hold_slack_ns,0.002615
 wge_tile,period_ns,1.111
-wge_tile,power_mw,18.6317
-wge_tile,setup_slack_ns,0.046481
+wge_tile,power_mw,18.4492
+wge_tile,setup_slack_ns,0.052833
 wge_tile,synth_cells,32446
 wge_tile,timed_endpoints,22262
-wge_tile,wire_length_um,208465
+wge_tile,wire_length_um,205563

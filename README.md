@@ -128,7 +128,7 @@ The runs recorded here used eight threads for the tile and six to fourteen for t
 | tb/ | self-checking top-level testbench, operand-buffer model, result sink, scan shift and reset benches |
 | model/ | bit-exact reference model and the case generator |
 | tests/ | unit tests, generated bench cases (tests/cases) |
-| constraints/ | SDC by level and mode (`func`, `shift`) |
+| constraints/ | SDC by level and mode (`func`, `shift`, and the flow's own `flow`) |
 | flow/ | ORFS settings and hook scripts by level |
 | scripts/ | floorplan, edge, chain, timing, clock-tree and cell-mix checks, bump sites |
 | signoff/ | sign-off configurations, the specification's locked limits, pending lists |
