@@ -40,7 +40,7 @@ top_hooks = $(addprefix flow/wge/,config.mk floorplan.tcl scan_swap.tcl macro_pl
   place_post.tcl)
 
 $(top_results)/3_3_place_gp.odb: $(top_results)/1_synth.odb $(tile_views)/wge_tile.lef $(top_hooks) constraints/wge.sdc \
-  constraints/wge_func.sdc
+  constraints/wge_flow.sdc
 	$(top) clean_floorplan clean_place
 	$(top) 3_3_place_gp
 
