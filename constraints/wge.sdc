@@ -70,10 +70,10 @@ set_input_delay {*}$core -max [dict get $budget other] $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max [dict get $budget other] $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
-# scan_en changes only in shift mode, where the cycle is 5 ns; the flow times it against the core
-# clock with the whole cycle for its buffer tree instead of the port budget
+# scan_en and test_mode change only in shift mode, where the cycle is 5 ns; the flow times them
+# against the core clock with the whole cycle for their buffer trees instead of the port budget
 if {$mode eq "flow"} {
-  set_input_delay {*}$core -max 0 [get_ports scan_en]
+  set_input_delay {*}$core -max 0 [get_ports {scan_en test_mode}]
 }
 set_input_delay {*}$control -max [dict get $budget other] [get_ports {scan_in[5]}]
 set_input_delay {*}$control -min 0 [get_ports {scan_in[5]}]

@@ -1,6 +1,5 @@
-# the flow's mode: the functional clocks with scan_en left free, so that the scan enable gets its
-# buffer tree and shift paths get hold repair with the functional paths; the SRAMs stay enabled
-set_case_analysis 0 [get_ports test_mode]
-
+# the flow's mode: the functional clocks with scan_en and test_mode left free, so that each gets its
+# buffer tree (the repair skips an input held by case analysis) and shift paths get hold repair
+# with the functional paths
 set mode flow
 source constraints/wge.sdc

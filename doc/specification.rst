@@ -729,9 +729,9 @@ Modes
        at 1.
    * - ``flow``
      - Read by the place-and-route flow of each level only, never by sign-off: the functional
-       clocks with ``scan_en`` left free and timed against the core clock with the whole cycle,
-       so that it gets its buffer tree and the shift paths get hold repair with the functional
-       ones. ``test_mode`` stays at 0 (``constraints/wge_flow.sdc``, and ``constraints/wge_tile.sdc``
+       clocks with ``scan_en`` and ``test_mode`` left free and timed against the core clock with
+       the whole cycle, so that each gets its buffer tree and the shift paths get hold repair
+       with the functional ones (``constraints/wge_flow.sdc``, and ``constraints/wge_tile.sdc``
        with no mode set).
 
 Every flop is a scan flop. The scan ports stand in the RTL, and the chains are stitched by the
