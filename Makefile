@@ -73,6 +73,8 @@ top_reports = build/wge/reports/asap7/wge/$(TOP_ROUTE_VARIANT)
 route-pictures:
 	convert $(tile_reports)/final_routing.webp.png -resize 600x -colors 64 runs/images/$(TILE_ROUTE_RUN)_routing.png
 	convert $(top_reports)/final_routing.webp.png -resize 1600x -colors 64 runs/images/$(TOP_ROUTE_RUN)_routing.png
+	convert $(top_reports)/final_routing.webp.png -gravity west -crop 22%x100%+0+0 +repage -resize 900x -colors 64 \
+	  runs/images/$(TOP_ROUTE_RUN)_region.png
 
 -include flow/wge/wge.mk
 include tb/sim.mk

@@ -15,3 +15,5 @@ top-place-2,wge,f77201f,global placement,4,36054,,49.5 (region),-49.0,-49.0,,,,r
 tile-route-2,wge_tile,8e59125,GDS and whole sign-off (PASS),4,35760,5083.8,57.1,+46.5,0,+0.3,0,0 (13899 stock markers),runs/tile-route-2.rst
 top-route-1,wge,4f9edc4,global route; detailed route stopped twice (out of memory; by hand),4,45704,6060.0,54.4 (region),+6.1 (flow estimate),0,-3.4 (flow estimate),0,,runs/top-route-1.rst
 tile-route-3,wge_tile,dd88d7a,GDS and whole sign-off (PASS),4,35217,5046.6,56.7,+52.8,0,+2.6,0,0 (13554 stock markers),runs/tile-route-3.rst
+top-route-2,wge,b66d8c4,GDS and whole sign-off (FAIL: structure; macros; routing; ir; lvs; slack; electrical),4,43993,5948.1,53.9 (region),+11.2,0,-19.5 (318 endpoints),0,3 router violations; DRC 0 (99184 stock markers in 224 windows),runs/top-route-2.rst
+eco-trial-1,wge_tile,uncommitted script,ECO trial on the routed tile (stopped: 687059 router violations in its first pass),4,35217,,,,,,,,runs/top-route-2.rst

@@ -8,9 +8,10 @@ passes in four 256 x 128 SRAMs and returns FP32 filter gradients on a 128-bit st
 configured over AXI4-Lite and is hardened in ASAP7 at 900 MHz (SS, 0.63 V, 100 C) as two levels,
 the tile `wge_tile` and the top `wge`.
 
-![placed engine: SRAM pairs and top region at the west end, tile row to the east](doc/images/wge_placed.png)
+![routed engine: SRAM pairs and top region at the west end, tile row to the east](runs/images/top-route-2_routing.png)
 
-The picture is the placed engine of run top-place-2 (commit f77201f, the frozen outline), made by `make top-report` and `make pictures`.
+The picture is the routed engine of run top-route-2 (commit b66d8c4, the frozen outline), reduced
+from the flow's final routing view by `make route-pictures`.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and [doc/integration.rst](doc/integration.rst) has the
@@ -19,36 +20,42 @@ integration notes.
 ## Status
 
 The engine is not signed off. The tile `wge_tile` is: `signoff run signoff/wge_tile.toml` gave
-SIGNOFF PASS (26 checks) on the routed tile of run tile-route-2. The top `wge` has its clock trees
-and global route (run top-route-1) but no routed database yet, because its detailed route did not
-complete, so its whole sign-off run, the scan shift through the routed engine and flat timing on
-sign-off parasitics are still open. The RTL is frozen at commit 7189a5a, and the outline derived
-at the freeze is 922.8 x 115.35 um (8:1), with tiles of 85.86 x 109.35 um. Open items stand in
-signoff/pending.
+SIGNOFF PASS (26 checks) on the routed tile of run tile-route-3. The top `wge` has been routed to
+GDS and through a whole `signoff run signoff/wge.toml` once (run top-route-2), which failed seven
+checks: structure (constant and unread AXI bits, listed since), the tile's abstract, three router
+violations and one LVS short at tile 0's west pins, static IR drop, hold on the control-to-core
+crossing at the fast corner, and slew on `test_mode`. Flat timing and the clock tree across the
+engine miss too. The RTL is frozen at commit 7189a5a, and the outline derived at the freeze is
+922.8 x 115.35 um (8:1), with tiles of 85.86 x 109.35 um. Open items stand in signoff/pending.
+
+The figures below come from runs tile-route-3 (built at commit dd88d7a, signed off at b66d8c4)
+and top-route-2 (built at b66d8c4, signed off at f6d0809), and from the project's scripts on
+those databases at commit f22b699.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| throughput, cycles per block at 256 steps a slice | at most 256 | 256 | tile sign-off, bench | ab9aff7 |
-| bench runs against the reference model | all pass | 15 of 15, and 22 of 22 at gate level | tile sign-off, bench and gatesim | ab9aff7 |
-| RTL lines and branches covered | 90 % | 100 % and 100 % | tile sign-off, coverage | ab9aff7 |
-| mutants caught, all and control | 85 % and 70 % | 93.3 % and 95 % | tile sign-off, mutants | ab9aff7 |
-| outline | about 8:1 | 922.8 x 115.35 um (8.0:1) | top-place-2 | f77201f |
-| tile utilization | 57 % | 57.1 % | tile-route-2 | 8e59125 |
-| top region utilization | 52 % | 54.4 % at global route | top-route-1 | 4f9edc4 |
-| tile setup and hold slack, all modes and corners | 0 or more | +46.5 ps (SS) and +0.3 ps (FF) | tile-route-2, sign-off | ab9aff7 |
-| top setup and hold slack, all modes and corners | 0 or more | +6.1 ps and -3.4 ps at global route (flow, estimated wires) | top-route-1 | 4f9edc4 |
-| flat timing across the hierarchy, setup and hold | 0 or more | setup met (+7.1 ps func SS); hold -57.2 ps (func FF), -49.0 ps (shift FF), top on global-route estimates | `make flat-timing`, top-route-1 | 4f9edc4 |
-| clock insertion at SS, `clk` and `ctrl_clk` | 595 ps and 714 ps | 733 ps and 853 ps (flat, top on global-route estimates); 649 to 655 ps and 709 ps in the flow's own estimate | `make clock-tree`, top-route-1 | 4f9edc4 |
-| clock skew across the engine | at most 100 ps | 102.8 ps (flat, as above); 62.6 ps in the flow's estimate | `make clock-tree`, top-route-1 | 4f9edc4 |
-| SLVT share of cells, tile and top | at most 28 % | 15.1 % and 13.9 % (top at global route) | `make cell-mix` | 4f9edc4 |
-| hold-buffer share of cell area, tile and top | under 8 % | 3.32 % and 7.80 % (top at global route) | `make cell-mix` | 4f9edc4 |
-| static IR drop, tile and top | 1.0 % and 2.0 % | 0.39 %; top not run | tile sign-off, ir | ab9aff7 |
-| DRC and LVS | no class beyond a stock block's | tile clean (13,899 stock markers not judged); top not run | tile sign-off, drc and lvs | ab9aff7 |
-| tile pins at matching west and east offsets | every tile-to-tile signal | 560 of 560 pairs on the routed tile | `scripts/check_tile_edges.py` | ab9aff7 |
-| scan chains through the engine | every flop on a chain of one clock | 48,078 of 48,078 flops on six chains (placed netlists); routed engine not run | `make scan-shift-placed` | bb92a9f |
-| control outputs known after each reset (Icarus) | none unknown | none unknown, each reset alone and both | `make reset-x` | ab9aff7 |
-| tile cells, routed | plan 25,000 | 35,760 (32,446 at synthesis) | tile-route-2 | 8e59125 |
-| top cells, routed, tiles excluded | plan 16,000 | 45,704 at global route (36,054 placed) | top-route-1 | 4f9edc4 |
+| throughput, cycles per block at 256 steps a slice | at most 256 | 256 | top sign-off, bench | f6d0809 |
+| bench runs against the reference model | all pass | 15 of 15, and 22 of 22 at gate level | top sign-off, bench and gatesim | f6d0809 |
+| RTL lines and branches covered | 90 % | 100 % and 100 % | top sign-off, coverage | f6d0809 |
+| mutants caught, all and control | 85 % and 70 % | 93.3 % and 100 % (top); 93.3 % and 95 % (tile) | sign-off, mutants | f6d0809, b66d8c4 |
+| outline | about 8:1 | 922.8 x 115.35 um (8.0:1) | top-route-2 | b66d8c4 |
+| tile utilization | 57 % | 56.7 % | tile-route-3 | dd88d7a |
+| top region utilization | 52 % | 53.9 % | top-route-2, `make cell-mix` | b66d8c4 |
+| tile setup and hold slack, all modes and corners | 0 or more | +52.8 ps (SS) and +2.6 ps (FF) | tile-route-3, sign-off | b66d8c4 |
+| top setup and hold slack, all modes and corners | 0 or more | +11.2 ps (SS); hold -19.5 ps (FF), 318 endpoints | top-route-2, sign-off | f6d0809 |
+| flat timing across the hierarchy, setup and hold | 0 or more | setup met in both modes (+16.1 ps, func SS); hold -14.8 and -51.6 ps in func (SS, FF; 11 and 839 endpoints), -18.4 and -51.7 ps in shift (6 and 17) | `make flat-timing`, top-route-2 | f22b699 |
+| clock insertion at SS, `clk` and `ctrl_clk` | 595 ps and 714 ps | 653.3 ps and 755.9 ps (flat, sign-off parasitics) | `make clock-tree`, top-route-2 | f22b699 |
+| clock skew across the engine | at most 100 ps | 114.6 ps (top's registers 50 ps late on the engine's mean, tiles 4 to 7 about 30 ps early) | `make clock-tree`, top-route-2 | f22b699 |
+| SLVT share of cells, tile and top | at most 28 % | 15.4 % and 14.4 % | `make cell-mix` | f22b699 |
+| hold-buffer share of cell area, tile and top | under 8 % | 2.59 % and 6.09 % | `make cell-mix` | f22b699 |
+| static IR drop, tile and top | 1.0 % and 2.0 % | 0.39 % and 5.91 % (VSS) | sign-off, ir | b66d8c4, f6d0809 |
+| DRC and LVS | no class beyond a stock block's | tile clean (13,554 stock markers not judged); top DRC clean in 224 sampled windows (99,184 stock markers), LVS one short | sign-off, drc and lvs | b66d8c4, f6d0809 |
+| router violations | 0 | tile 0; top 3 (M6, tile 0's west pins) | tile-route-3, top-route-2 | dd88d7a, b66d8c4 |
+| tile pins at matching west and east offsets | every tile-to-tile signal | 560 of 560 pairs on the routed tile | `scripts/check_tile_edges.py` | b66d8c4 |
+| scan chains through the engine | every flop on a chain of one clock | 48,078 of 48,078 flops on six chains, shifted through the routed netlists | `make scan-shift` | f22b699 |
+| control outputs known after each reset (Icarus) | none unknown | none unknown, each reset alone and both | `make reset-x` | f22b699 |
+| tile cells, routed | plan 25,000 | 35,217 (32,446 at synthesis) | tile-route-3 | dd88d7a |
+| top cells, routed, tiles excluded | plan 16,000; the limits plan 32,000 logic cells | 43,993 (36,093 at synthesis) | top-route-2 | b66d8c4 |
 
 Sign-off is the installed `signoff` command. Only its verdict SIGNOFF PASS counts as signed off;
 the project's own scripts cover flat timing, the clock tree across the engine, the cell mix, the
@@ -56,31 +63,34 @@ scan chains and the four-state reset simulation, which the command does not meas
 
 ## Known weaknesses
 
-- The top is not routed. Its first detailed route was stopped by the kernel for lack of memory
-  after 77 minutes and a second one by hand in its second pass (runs/top-route-1.rst), so the top
-  has no GDS and no whole sign-off run, and flat timing rests on the top's global-route
-  estimates. Its first routing pass leaves 13,575 violations, against 11,136 on the tile.
-- The core clock misses its insertion target: 733 ps against 595 ps across the engine in flat
-  timing, and 649 to 655 ps in the flow's own estimate. The trunk to tile 7 and the top's own tree
-  of 5,505 registers take about 650 ps before any root delay. The control clock reads 853 ps
-  against 714 ps in flat timing and 709 ps in the flow's estimate, and skew reads 102.8 ps.
-- Flat timing on those estimates misses hold at the fast corner: -57.2 ps on 541 endpoints from
-  the operand return inputs into the opret feed register, and -49.0 ps in shift mode from
-  `res_ready` into the result buffer.
-- The top region grew 20 % in cell area from placement to global route, against the 12 % that the
-  outline allowed, and stands at 54.4 % against 52 %. Its hold buffers take 7.80 % of its cell
-  area, close to the 8 % limit, most of them on the core-to-control crossings.
-- The top's flow reads its functional constraints, which hold `scan_en` at 0, so repair left the
-  scan enable net of 5,972 loads unbuffered: the global route shows 5,973 pins over their slew
-  limit. The top needs a flow mode like the tile's, in which `scan_en` is timed.
-- The tile's worst hold slack at the fast corner is +0.3 ps alone and +0.7 ps through `u_tile0`'s
-  pins in flat timing, which leaves no margin.
-- Two mutants survive and are shown equivalent to the RTL (runs/bench-mutants.rst).
+- The top fails its sign-off (run top-route-2, runs/top-route-2.rst) on the items of
+  signoff/pending: three router violations and an LVS short where the top's VDD strap on M6 ends
+  on tile 0's west pins `rst_in_n`, `index_in[0]` and `index_in[1]`; an abstract of the tile
+  whose obstructions start 11 nm higher than the routed tile's; static IR drop of 5.91 % on VSS
+  and 3.64 % on VDD against 2 %, with VSS about twice as weak as VDD over the whole die for a
+  reason not found yet; hold -19.5 ps at the fast corner on 318 endpoints, most on the
+  control-to-core crossing of the job descriptor; slew on the unbuffered `test_mode` net.
+- The top has no ECO stage on its routed database. A first script, tried on the routed tile,
+  made the router rip up and redo the whole block with 687,059 violations in its first pass, and
+  was left out.
+- The top's clock tree hook balances on estimated wires, and the routed tree differs: the
+  control-to-core crossing that the flow left at its 6 ps hold margin misses by 19.5 ps, and
+  across the engine `clk` arrives at 653.3 ps mean against 595 ps, with 114.6 ps of skew (the
+  top's registers about 50 ps after the engine's mean, tiles 4 to 7 about 30 ps before it).
+  `ctrl_clk` arrives at 755.9 ps against 714 ps.
+- Flat timing misses hold, most at the fast corner in the functional mode (-51.6 ps on 839 endpoints, TNS -21,355 ps), from
+  the operand return inputs into the opret feed register: the port budgets count from the
+  engine's mean clock arrival, and the top's registers are clocked about 50 ps after it.
+- The top was placed and its trees built on the views of the globally routed tile, whose clock
+  reaches the tile's registers about 20 ps later than the routed tile's does.
+- The tile's worst hold slack at the fast corner is +2.6 ps, less than the 4 to 6 ps by which
+  flat timing can read hold inside a block worse than the block alone.
+- The tile's own mutant draw leaves three survivors (16 and 22 in the FP32 adder's NaN and sticky
+  logic, 102 on the feed's reset register `rst_q`) for which no better test has been written yet.
+  The two survivors of the top's draw are shown equivalent to the RTL (runs/bench-mutants.rst).
 - The bench runs at LANES = 4 only; three lanes are covered by the reference model's cases.
-- The top was placed and routed from its netlist of before commit 7189a5a, whose change removes
-  the tiles' parameter only; a clean `make` synthesizes it again.
 - Make tracks file dates, not contents, so a fresh checkout in front of a kept build folder
-  rebuilds every stage.
+  rebuilds every stage, and writing the tile's views starts the top again from its netlist.
 
 ## Choices
 
@@ -116,9 +126,11 @@ and installs pytest.
 | `make scan-shift` / `make reset-x` | scan shift through every chain of the routed engine; four-state reset simulation |
 | `make flat-timing` / `make clock-tree` / `make cell-mix` | flat timing, clock insertion and skew across the engine, utilization, SLVT and hold-buffer shares |
 | `make bump-sites` | the top's bump sites for the sign-off configuration |
+| `make top-views TILE_VIEW_STAGE=5_1_grt` | the tile's abstract and timing views, one corner a session, from another stage of the tile (default: the routed tile) |
+| `make route-pictures` | the routed layout pictures of the run records, from the flow's final reports |
 
 `THREADS` sets the thread count of every tool (default 4); results repeat at a fixed count.
-The runs recorded here used eight threads for the tile and six to fourteen for the top.
+The runs recorded here used eight threads for the tile and six to ten for the top (detailed route on ten).
 
 ## Layout
 
