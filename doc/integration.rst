@@ -43,6 +43,9 @@ Connections
 The supplies VDD and VSS are taken on M9 at the bump sites of the engine's power plan, one on
 every M9 strap: VDD bumps 28.84 um from the south edge and VSS bumps 86.51 um from it, each rail's
 bumps 43.52 um apart along the engine (``make bump-sites`` prints them).
+These sites are not final: with them the top's static IR drop reads 5.91 % on VSS and 3.64 % on
+VDD against 2 % (run top-route-2), because the VSS sites lie 4.4 um of M9 away from the nearest
+VSS M8 strap, so the sites or the M8 straps under them will move.
 
 Clocks
 ------
@@ -52,8 +55,9 @@ generator. The rising edges of ``ctrl_clk`` must coincide with alternate rising 
 at the engine's pins, since every crossing between the domains is timed on that relation and
 there are no synchronizers. Any offset between the two at the pins comes out of the 8 ps hold
 uncertainty. The engine's trees add 595 ps on ``clk`` and 714 ps on ``ctrl_clk`` from the pins
-to the registers at the slow corner, which matches the insertion of the neighbouring blocks.
-The first routed pass misses both figures; the README gives the measured insertion.
+to the registers at the slow corner, which matches the insertion of the neighbouring blocks. The
+routed engine does not meet these yet: 653.3 ps mean on ``clk`` and 755.9 ps on ``ctrl_clk``
+(flat timing of run top-route-2).
 
 In ``shift`` both clock pins carry the same 5 ns clock with ``scan_en`` and ``test_mode`` at 1.
 

@@ -132,8 +132,13 @@ The worst hold path launches ``u_ctrl/job[110]`` on ``ctrl_clk`` at 488 ps and c
 between them where the flow's estimate after global routing left that crossing at its 6 ps
 margin. ``test_mode`` was held at 0 in the flow's mode, and repair skips an input so held; the
 flow mode times it since commit bd1c4e7. The IR drop is about twice as large on VSS as on VDD over
-the whole die (mean 27.9 mV against 13.2 mV), in the top's region as much as over the tiles, so
-the VSS path from its bump points is the weaker one; its cause was not found in this run.
+the whole die (mean 27.9 mV against 13.2 mV), in the top's region as much as over the tiles. The
+grid itself is even (a count on the routed database gave 1,569 VDD and 1,589 VSS vias between M6
+and M7, 105 and 126 between M8 and M9), but each bump is one source point on a 1.6 um M9 strap:
+the VDD points at y 28.837 um sit next to the VDD M8 strap at 29.27 um, while the VSS points at
+y 86.512 um lie 4.4 um of M9 below the nearest VSS M8 strap (90.87 um), and M9 is thin. The bump
+sites (``scripts/bump_sites.tcl``) therefore need to fall on same-net M8 straps, or the straps
+under the bump rows, and each bump needs more than one point.
 
 =============================  ========================  ==========================
 figure                         measured                  target
@@ -224,6 +229,6 @@ Not checked
 The DRC deck ran on 224 of the top's 1,116 windows, the sample that sign-off draws; the other
 windows were not checked. The SRAMs are abstracts without layout, so DRC and LVS take them as
 their LEF pins, and the tiles are traced to their pins only. The top's hold misses were not
-repaired, since it has no ECO stage. The cause of the VSS drop was not found. The tile views
+repaired, since it has no ECO stage. The bump sites were not moved, so the IR figures stand as measured. The tile views
 that the top's tree was balanced to came from the globally routed tile, so the top's clock tree
 was not balanced to the tile that was signed off.

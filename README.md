@@ -67,8 +67,8 @@ scan chains and the four-state reset simulation, which the command does not meas
   signoff/pending: three router violations and an LVS short where the top's VDD strap on M6 ends
   on tile 0's west pins `rst_in_n`, `index_in[0]` and `index_in[1]`; an abstract of the tile
   whose obstructions start 11 nm higher than the routed tile's; static IR drop of 5.91 % on VSS
-  and 3.64 % on VDD against 2 %, with VSS about twice as weak as VDD over the whole die for a
-  reason not found yet; hold -19.5 ps at the fast corner on 318 endpoints, most on the
+  and 3.64 % on VDD against 2 %, where each bump is one source point on thin M9 and the VSS
+  points lie 4.4 um of M9 away from the nearest VSS M8 strap; hold -19.5 ps at the fast corner on 318 endpoints, most on the
   control-to-core crossing of the job descriptor; slew on the unbuffered `test_mode` net.
 - The top has no ECO stage on its routed database. A first script, tried on the routed tile,
   made the router rip up and redo the whole block with 687,059 violations in its first pass, and
