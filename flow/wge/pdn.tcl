@@ -27,6 +27,7 @@ add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offse
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
-# tiles: M7 straps land on the tile's M6 supply straps
-define_pdn_grid -name tile -macro -cells wge_tile -voltage_domains CORE -halo {0 0 0 0}
+# tiles: M7 straps land on the tile's M6 supply straps. The top's M6 straps stop at least 1 um
+# short of a tile's west and east edges, whose M6 pins they would otherwise meet end on
+define_pdn_grid -name tile -macro -cells wge_tile -voltage_domains CORE -halo {1.0 0 1.0 0}
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.34 0.08}
