@@ -41,11 +41,12 @@ Connections
      - The cluster's test controller. Tie ``scan_en`` and ``test_mode`` to 0 outside test.
 
 The supplies VDD and VSS are taken on M9 at the bump sites of the engine's power plan, one on
-every M9 strap: VDD bumps 28.84 um from the south edge and VSS bumps 86.51 um from it, each rail's
-bumps 43.52 um apart along the engine (``make bump-sites`` prints them).
-These sites are not final: with them the top's static IR drop reads 5.91 % on VSS and 3.64 % on
-VDD against 2 % (run top-route-2), because the VSS sites lie 4.4 um of M9 away from the nearest
-VSS M8 strap, so the sites or the M8 straps under them will move.
+every M9 strap: VDD bumps 30.07 um from the south edge and VSS bumps 91.67 um from it, each over
+the middle of an M8 strap of its own rail, and each rail's bumps 43.52 um apart along the engine
+(``make bump-sites`` prints them). The sites were first a quarter and three quarters of the height
+up, which left the VSS bumps 4.4 um of thin M9 from their nearest M8 strap; the static IR drop of
+the routed top read 5.91 % on VSS then, and 3.95 % (VSS) and 3.78 % (VDD) with the sites moved
+(run top-route-2), against 2 %. The sites and the grid under them are not final.
 
 Clocks
 ------

@@ -138,7 +138,9 @@ and M7, 105 and 126 between M8 and M9), but each bump is one source point on a 1
 the VDD points at y 28.837 um sit next to the VDD M8 strap at 29.27 um, while the VSS points at
 y 86.512 um lie 4.4 um of M9 below the nearest VSS M8 strap (90.87 um), and M9 is thin. The bump
 sites (``scripts/bump_sites.tcl``) therefore need to fall on same-net M8 straps, or the straps
-under the bump rows, and each bump needs more than one point.
+under the bump rows, and each bump needs more than one point. With the sites moved onto the
+middle of a same-rail M8 strap (VDD at y 30.07 um, VSS at 91.67 um), ``signoff run --only ir`` on
+the same database read 3.95 % on VSS and 3.78 % on VDD: even, but still over the 2 % limit.
 
 =============================  ========================  ==========================
 figure                         measured                  target
@@ -229,6 +231,6 @@ Not checked
 The DRC deck ran on 224 of the top's 1,116 windows, the sample that sign-off draws; the other
 windows were not checked. The SRAMs are abstracts without layout, so DRC and LVS take them as
 their LEF pins, and the tiles are traced to their pins only. The top's hold misses were not
-repaired, since it has no ECO stage. The bump sites were not moved, so the IR figures stand as measured. The tile views
+repaired, since it has no ECO stage. The IR figures of the whole run are those of the old bump sites. The tile views
 that the top's tree was balanced to came from the globally routed tile, so the top's clock tree
 was not balanced to the tile that was signed off.
