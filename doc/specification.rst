@@ -875,7 +875,7 @@ onto the tiles' M6 straps and onto the top region's grid, and M8 and M9 above ca
 macro grid of M5 straps reaches the SRAMs' M4 supply pins. The top is fed at bump sites on M9,
 not over all its straps: one site on every M9 strap (43.52 um apart on each rail), with the VDD
 row and the VSS row each over the middle of an M8 strap of its own rail, about a quarter and three
-quarters of the height up (``scripts/bump_sites.tcl``; integration notes, Port list).
+quarters of the height up (``scripts/bump_sites.tcl``; integration notes, Connections).
 
 The static drop of each rail is at most 3 % (18.9 mV at 0.63 V). The drops of the two levels
 add, so the limit is shared out as 1.0 % (6.3 mV) inside a tile, from its M6 pins to its cells,
