@@ -48,7 +48,7 @@ those databases at commit f22b699.
 | clock skew across the engine | at most 100 ps | 114.6 ps (top's registers 50 ps late on the engine's mean, tiles 4 to 7 about 30 ps early) | `make clock-tree`, top-route-2 | f22b699 |
 | SLVT share of cells, tile and top | at most 28 % | 15.4 % and 14.4 % | `make cell-mix` | f22b699 |
 | hold-buffer share of cell area, tile and top | under 8 % | 2.59 % and 6.09 % | `make cell-mix` | f22b699 |
-| static IR drop, tile and top | 1.0 % and 2.0 % | 0.39 % and 5.91 % (VSS) | sign-off, ir | b66d8c4, f6d0809 |
+| static IR drop, tile and top | 1.0 % and 2.0 % | 0.39 % and 5.91 % (VSS); 3.95 % with the bump sites on their M8 straps | sign-off, ir; `--only ir` | b66d8c4, f6d0809; c0eeb6c |
 | DRC and LVS | no class beyond a stock block's | tile clean (13,554 stock markers not judged); top DRC clean in 224 sampled windows (99,184 stock markers), LVS one short | sign-off, drc and lvs | b66d8c4, f6d0809 |
 | router violations | 0 | tile 0; top 3 (M6, tile 0's west pins) | tile-route-3, top-route-2 | dd88d7a, b66d8c4 |
 | tile pins at matching west and east offsets | every tile-to-tile signal | 560 of 560 pairs on the routed tile | `scripts/check_tile_edges.py` | b66d8c4 |
@@ -65,10 +65,12 @@ scan chains and the four-state reset simulation, which the command does not meas
 
 - The top fails its sign-off (run top-route-2, runs/top-route-2.rst) on the items of
   signoff/pending: three router violations and an LVS short where the top's VDD strap on M6 ends
-  on tile 0's west pins `rst_in_n`, `index_in[0]` and `index_in[1]`; an abstract of the tile
+  on tile 0's west pins `rst_in_n`, `index_in[0]` and `index_in[1]` (the straps stop 1 um short
+  of the tiles since commit 4b07ebb, not yet routed); an abstract of the tile
   whose obstructions start 11 nm higher than the routed tile's; static IR drop of 5.91 % on VSS
-  and 3.64 % on VDD against 2 %, where each bump is one source point on thin M9 and the VSS
-  points lie 4.4 um of M9 away from the nearest VSS M8 strap; hold -19.5 ps at the fast corner on 318 endpoints, most on the
+  and 3.64 % on VDD against 2 %, where each bump was one source point on thin M9 and the VSS
+  points lay 4.4 um of M9 from the nearest VSS M8 strap (3.95 % and 3.78 % with the sites moved
+  onto their M8 straps, still over the limit); hold -19.5 ps at the fast corner on 318 endpoints, most on the
   control-to-core crossing of the job descriptor; slew on the unbuffered `test_mode` net.
 - The top has no ECO stage on its routed database. A first script, tried on the routed tile,
   made the router rip up and redo the whole block with 687,059 violations in its first pass, and
