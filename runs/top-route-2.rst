@@ -213,6 +213,9 @@ Tiles 4 to 7 are clocked about 36 ps before tiles 0 to 3: the trunk's estimate o
 hold once routed. ``make cell-mix LEVEL=wge`` read 53.9 % utilization of the region, 14.4 %
 SLVT and 6.09 % of the cell area in 4,968 hold buffers. ``make scan-shift`` pushed a pattern
 through all six chains of the routed netlists, 48,078 flops, and passed; ``make reset-x`` passed.
+``make handoff`` then wrote the hand-off views of both levels into build/handoff: GDS, netlist,
+SPEF and SDC of each, the tile's abstract and its slow, fast and typical Liberty, and the top's
+abstract and its slow and fast Liberty, one corner a session.
 
 ECO trial
 ---------
