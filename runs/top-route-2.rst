@@ -131,7 +131,9 @@ The worst hold path launches ``u_ctrl/job[110]`` on ``ctrl_clk`` at 488 ps and c
 ``u_sched/job[110]`` behind the job clock gate at 562 ps (FF), so the routed tree puts 74 ps
 between them where the flow's estimate after global routing left that crossing at its 6 ps
 margin. ``test_mode`` was held at 0 in the flow's mode, and repair skips an input so held; the
-flow mode times it since commit bd1c4e7. The IR drop is about twice as large on VSS as on VDD over
+flow mode times it since commit bd1c4e7, and a placement of the top in a scratch folder with that
+mode (through the flow's repair after placement) put a buffer behind the ``test_mode`` pin, which
+here fed eight gates directly. The IR drop is about twice as large on VSS as on VDD over
 the whole die (mean 27.9 mV against 13.2 mV), in the top's region as much as over the tiles. The
 grid itself is even (a count on the routed database gave 1,569 VDD and 1,589 VSS vias between M6
 and M7, 105 and 126 between M8 and M9), but each bump is one source point on a 1.6 um M9 strap:
