@@ -25,7 +25,8 @@ GDS and through a whole `signoff run signoff/wge.toml` once (run top-route-2), w
 checks: structure (constant and unread AXI bits, listed since), the tile's abstract, three router
 violations and one LVS short at tile 0's west pins, static IR drop, hold on the control-to-core
 crossing at the fast corner, and slew on `test_mode`. Flat timing and the clock tree across the
-engine miss too. The RTL is frozen at commit 7189a5a, and the outline derived at the freeze is
+engine miss too. The fixes for the strap at tile 0's pins, for `test_mode` and for the bump
+sites are committed, but no routed top has used them yet. The RTL is frozen at commit 7189a5a, and the outline derived at the freeze is
 922.8 x 115.35 um (8:1), with tiles of 85.86 x 109.35 um. Open items stand in signoff/pending.
 
 The figures below come from runs tile-route-3 (built at commit dd88d7a, signed off at b66d8c4)
