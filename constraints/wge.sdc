@@ -79,6 +79,10 @@ if {$mode eq "flow"} {
   # later than the flow's estimate in run top-route-2; the flow repairs that crossing's hold with
   # this much more uncertainty
   set_clock_uncertainty -hold 35 -from [get_clocks ctrl_clk] -to [get_clocks clk]
+
+  # the operand return inputs read up to 14 ps less hold on the routed top of run top-route-3 than the
+  # flow had left after global routing, so the flow repairs them against an earlier arrival
+  set_input_delay {*}$core -min -15 [get_ports {opret_valid opret_data[*]}]
 }
 set_input_delay {*}$control -max [dict get $budget other] [get_ports {scan_in[5]}]
 set_input_delay {*}$control -min 0 [get_ports {scan_in[5]}]

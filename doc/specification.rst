@@ -864,7 +864,9 @@ The core clock enters on the west edge. A balanced trunk with matched taps runs 
 strip to the eight tile clock pins and to the top's own tree. Its nets are twice the normal width
 on M6 and M7, at twice the spacing from M4 up, and the runs back to the top's tree and the
 control tap turn at the trunk's last repeater ahead of its centre node. Delay at the root brings
-the insertion up to 595 ps, which no tile-to-tile path sees as skew. ``ctrl_clk`` has a small tree
+the insertion up to 595 ps, which no tile-to-tile path sees as skew. The tree step estimates clock
+wires at M6's capacitance and 0.6 of its resistance, a figure fitted to an extracted routed top,
+because at M6's own values the double-width trunk arrives about 50 ps earlier than estimated. ``ctrl_clk`` has a small tree
 of its own in the top region, delayed to 714 ps at its root. The SRAM clock pins hang on an
 earlier tap of the core tree, about 60 ps ahead of their registers (derived below).
 

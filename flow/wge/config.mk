@@ -58,8 +58,10 @@ export PLACE_DENSITY = 0.60
 export CONTROL_BAND_WIDTH = 20
 export FEED_BAND_WIDTH = 8
 
-# global route
+# global route; detailed routing cost up to 6 ps of setup on paths that the repair after global
+# routing had met in run top-route-3, so the repairs keep 10 ps in hand
 export PRE_GLOBAL_ROUTE_TCL = $(top_flow)/global_route.tcl
+export SETUP_SLACK_MARGIN = 10
 
 # clock tree
 export PRE_CTS_TCL = $(top_flow)/clock_trunk.tcl

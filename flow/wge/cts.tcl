@@ -1,6 +1,12 @@
-# trunk and upper tree nets are routed from MIN_CLK_ROUTING_LAYER up (leaf nets on the signal layers),
-# and their delays are estimated to match
+# clock nets are estimated at M6's capacitance and 0.6 of its resistance. At M6's own values the
+# estimate put the tiles, the top's registers and the control registers 45 to 53 ps later than the
+# extracted routing of run top-route-3, whose trunk runs at double width. At 0.5 of the resistance the
+# tiles came within 3 ps but the other two 13 to 18 ps early, and at 0.7 all three 8 to 16 ps late.
 set_wire_rc -clock -layer $::env(MIN_CLK_ROUTING_LAYER)
+set scene [sta::cmd_scene]
+set resistance [expr {0.6e-6 * [sta::resistance_sta_ui [est::wire_clk_resistance $scene]]}]
+set capacitance [expr {1e-6 * [sta::capacitance_sta_ui [est::wire_clk_capacitance $scene]]}]
+set_wire_rc -clock -resistance $resistance -capacitance $capacitance
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
