@@ -3,12 +3,16 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_1_fill.odb
-set ::clock_tree_built 1
-source $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
+
+# the parasitics go in ahead of the constraints, because the port budgets take their reference
+# register from the mean clock arrival. Read the other way round, the ECO of run top-route-4 timed the
+# ports against another register and missed hold -0.75 ps on an opret input that sign-off reported.
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
+set ::clock_tree_built 1
+source $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
 
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)

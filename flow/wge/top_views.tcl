@@ -4,9 +4,9 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $library
 }
 read_db $::env(TOP_DATABASE)
+read_spef $::env(TOP_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
-read_spef $::env(TOP_SPEF)
 
 write_timing_model -library_name wge_$corner $::env(TOP_VIEWS)/wge_$corner.lib
 if {$corner eq "slow"} {
