@@ -62,19 +62,18 @@ $(top_results)/6_final.odb: $(top_results)/3_3_place_gp.odb $(tile_results)/6_fi
 
 top: $(top_results)/6_final.odb
 
-# threshold swaps on the routed top for the last setup and hold misses, with the routing unchanged,
-# then patches that widen the trunk's short wire pieces; its database and GDS are the top's sign-off data
+# threshold swaps on the routed top for the last setup and hold misses, with the routing unchanged;
+# its database and GDS are the top's sign-off data
 eco_results = build/wge/results/asap7/wge/eco
 ECO_SETUP_MARGIN ?= 3
 ECO_HOLD_MARGIN ?= 4
 
-$(eco_results)/6_final.odb: $(top_results)/6_final.odb flow/wge/eco_vt.tcl flow/wge/eco_trunk_stubs.tcl
+$(eco_results)/6_final.odb: $(top_results)/6_final.odb flow/wge/eco_vt.tcl
 	mkdir -p $(eco_results)
 	cp $(top_results)/6_1_fill.odb $(top_results)/6_1_fill.sdc $(top_results)/5_route.sdc $(eco_results)/
 	$(top) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/wge/eco_vt.tcl ECO_SDC=$(CURDIR)/constraints/wge_func.sdc \
 	  ECO_SPEF=$(CURDIR)/$(top_results)/6_final.spef ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) run
-	$(top) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/wge/eco_trunk_stubs.tcl run
 	$(top) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 top-eco: $(eco_results)/6_final.odb
