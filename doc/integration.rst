@@ -44,7 +44,7 @@ The supplies VDD and VSS are taken on M9 at the bump sites of the engine's power
 of 16 um pads, a quarter and three quarters of the height up, with VDD and VSS alternating 21.76 um
 apart in each row and swapped between the rows (``make bump-sites`` writes them). Each pad lands on
 the M9 straps of its rail below it. With this plan and the denser M8 and M9 grid, the routed top
-of run top-route-3 drops 1.70 % (VSS) and 1.69 % (VDD) at most, against 2 %. A single row for
+of run top-route-4 drops 1.70 % on each rail at most, against 2 %. A single row for
 each rail had read 3.95 % (run ir-study-1).
 
 Clocks
@@ -56,8 +56,8 @@ at the engine's pins, since every crossing between the domains is timed on that 
 there are no synchronizers. Any offset between the two at the pins comes out of the 8 ps hold
 uncertainty. The engine's trees add 595 ps on ``clk`` and 714 ps on ``ctrl_clk`` from the pins
 to the registers at the slow corner, which matches the insertion of the neighbouring blocks. The
-routed engine is earlier than that: 543.2 ps mean on ``clk`` and 665.3 ps on ``ctrl_clk``, with
-36.1 ps of skew across its registers (``make clock-tree`` on run top-route-3).
+routed engine has 579.7 ps mean on ``clk`` and 735.4 ps on ``ctrl_clk``, with 84.6 ps of skew
+across its registers (``make clock-tree`` on run top-route-4).
 
 In ``shift`` both clock pins carry the same 5 ns clock with ``scan_en`` and ``test_mode`` at 1.
 

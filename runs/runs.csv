@@ -20,3 +20,7 @@ eco-trial-1,wge_tile,uncommitted script,ECO trial on the routed tile (stopped: 6
 ir-study-1,wge,uncommitted grid variants on top-route-2,static IR only (signoff --only ir): best 1.84 % VSS / 1.62 % VDD with interleaved bumps and M8/M9 at 10.8/10.88 um,4,,,,,,,,,runs/ir-study-1.rst
 eco-trial-2,wge_tile,uncommitted script,ECO trial on the routed tile: 3 hold buffers by insert_buffer; the router took every net with guides up again (full track assignment) and with the unchanged nets' guides cleared stood at 709521 violations at 60 % of its first pass (stopped),4,35220,,,,,,,,runs/top-route-3.rst
 top-route-3,wge,102b10e (ECO and sign-off 86d7779),GDS with a threshold ECO and whole sign-off (OPEN: slack),4,42835,5859.5,53.5 (region),-2.4 (port path),-2.4,-0.67 (2 endpoints),0,0 router violations; DRC 0 (128429 stock markers in 224 windows),runs/top-route-3.rst
+top-route-4-eco-1,wge,4ff89d5,threshold ECO with the constraints read before the parasitics; whole sign-off stopped after slack (OPEN: hold -0.75 ps on opret_data[96] at FF),4,43495,5906.1,53.7 (region),met,0,-0.75 (1 endpoint),0,not run,runs/top-route-4.rst
+top-route-4-eco-2,wge,97fc097,threshold ECO with the parasitics read first and whole sign-off (FAIL: drc),4,43495,5906.1,53.7 (region),+8.1,0,+1.3,0,0 router violations; DRC 2 (M6.W.3) in 224 windows,runs/top-route-4.rst
+top-route-4-patch,wge,254ec49,trunk-piece patch ECO and whole sign-off (stopped: routing 2 M6 spacing faults at the patch),4,43495,,,,,,0,2 M6 spacing (router rules),runs/top-route-4.rst
+top-route-4,wge,102b10e placement; 4ff89d5 clock tree to GDS; ECO 97fc097; sign-off b778f32,GDS with a threshold ECO and whole sign-off (OPEN: drc),4,43495,5906.1,53.7 (region),+8.1,0,+1.3,0,0 router violations; DRC 2 (M6.W.3) in 224 windows (128928 stock markers),runs/top-route-4.rst

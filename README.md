@@ -8,10 +8,10 @@ passes in four 256 x 128 SRAMs and returns FP32 filter gradients on a 128-bit st
 configured over AXI4-Lite and is hardened in ASAP7 at 900 MHz (SS, 0.63 V, 100 C) as two levels,
 the tile `wge_tile` and the top `wge`.
 
-![routed engine: SRAM pairs and top region at the west end, tile row to the east](runs/images/top-route-3_routing.png)
+![routed engine: SRAM pairs and top region at the west end, tile row to the east](runs/images/top-route-4_routing.png)
 
-The picture is the routed engine of run top-route-3 (commit 102b10e, the frozen outline), reduced
-from the flow's final routing view by `make route-pictures`.
+The picture is the routed engine of run top-route-4 (placed at commit 102b10e, the frozen
+outline, and routed at 4ff89d5), reduced from the flow's final routing view.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and [doc/integration.rst](doc/integration.rst) has the
@@ -21,43 +21,44 @@ integration notes.
 
 The engine is not signed off. The tile `wge_tile` is: `signoff run signoff/wge_tile.toml` gave
 SIGNOFF PASS (27 checks, with the bench of the tile alone) on the routed tile of run tile-route-3.
-The top `wge` of run top-route-3, built on the routed tile's abstract and views with a
+The top `wge` of run top-route-4, built on the routed tile's abstract and views with a
 threshold-swap ECO on its routed database, passed every check of a whole `signoff run
-signoff/wge.toml` but one: slack, with setup -2.4 ps at SS on the path from the `ctrl_rst_n`
-input to the `axil_rvalid` output and hold -0.67 ps at FF on two `opret_data` inputs. The
-project's own clock-tree check misses the `clk` insertion target (543.2 ps against 595 ps), with
-36.1 ps of skew across the engine. The RTL is frozen at commit 7189a5a, and the outline derived
+signoff/wge.toml` but DRC: setup and hold are met in every mode and corner (+8.1 ps and +1.3 ps),
+and the DRC deck found two markers of rule M6.W.3 at the ends of one short piece of the clock
+trunk's double-width wire. Flat timing across both levels misses setup by 5.7 ps on one port path
+(`scan_out[4]`). The project's clock-tree check passes (insertion 579.7 ps and 735.4 ps against
+595 ps and 714 ps, 84.6 ps of skew). The RTL is frozen at commit 7189a5a, and the outline derived
 at the freeze is 922.8 x 115.35 um (8:1), with tiles of 85.86 x 109.35 um. Open items stand in
 signoff/pending.
 
 The figures below come from runs tile-route-3 (built at commit dd88d7a, its sign-off repeated at
-102b10e) and top-route-3 (built at 102b10e, ECO and sign-off at 86d7779), and from the project's
-scripts on those databases at 86d7779.
+102b10e) and top-route-4 (placed at 102b10e, routed at 4ff89d5, ECO at 97fc097 and sign-off at
+b778f32), and from the project's scripts on those databases.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| throughput, cycles per block at 256 steps a slice | at most 256 | 256 | top sign-off, bench | 86d7779 |
-| bench runs against the reference model | all pass | 15 of 15, and 22 of 22 at gate level | top sign-off, bench and gatesim | 86d7779 |
-| RTL lines and branches covered | 90 % | 100 % and 100 % | top sign-off, coverage | 86d7779 |
-| mutants caught, all and control | 85 % and 70 % | top 93.3 % and 100 %; tile 100 % and 100 % (30 of 30, 20 of 20) | sign-off, mutants | 86d7779, 92514b3 |
-| outline | about 8:1 | 922.8 x 115.35 um (8.0:1) | top-route-3 | 102b10e |
+| throughput, cycles per block at 256 steps a slice | at most 256 | 256 | top sign-off, bench | b778f32 |
+| bench runs against the reference model | all pass | 15 of 15, and 22 of 22 at gate level | top sign-off, bench and gatesim | b778f32 |
+| RTL lines and branches covered | 90 % | 100 % and 100 % | top sign-off, coverage | b778f32 |
+| mutants caught, all and control | 85 % and 70 % | top 93.3 % and 100 %; tile 100 % and 100 % (30 of 30, 20 of 20) | sign-off, mutants | b778f32, 92514b3 |
+| outline | about 8:1 | 922.8 x 115.35 um (8.0:1) | top-route-4 | 102b10e |
 | tile utilization | 57 % | 56.7 % | tile-route-3 | dd88d7a |
-| top region utilization | 52 % | 53.5 % | top-route-3, `make cell-mix` | 86d7779 |
+| top region utilization | 52 % | 53.7 % | top-route-4, `make cell-mix` | 97fc097 |
 | tile setup and hold slack, all modes and corners | 0 or more | +52.8 ps (SS) and +2.6 ps (FF) | tile-route-3, sign-off | 102b10e |
-| top setup and hold slack, all modes and corners | 0 or more | register paths met; setup -2.4 ps on `ctrl_rst_n` to `axil_rvalid` (SS); hold -0.67 ps (FF), 2 endpoints | top-route-3, sign-off | 86d7779 |
-| flat timing across the hierarchy, setup and hold | 0 or more | setup -2.4 ps in func (SS, the same path), met in shift; hold met in both modes (+0.8 ps func FF) | `make flat-timing`, top-route-3 | 86d7779 |
-| clock insertion at SS, `clk` and `ctrl_clk` | 595 ps and 714 ps | 543.2 ps and 665.3 ps (flat, sign-off parasitics) | `make clock-tree`, top-route-3 | 86d7779 |
-| clock skew across the engine | at most 100 ps | 36.1 ps | `make clock-tree`, top-route-3 | 86d7779 |
-| SLVT share of cells, tile and top | at most 28 % | 15.4 % and 14.8 % | `make cell-mix` | f22b699, 86d7779 |
-| hold-buffer share of cell area, tile and top | under 8 % | 2.59 % and 5.35 % | `make cell-mix` | f22b699, 86d7779 |
-| static IR drop, tile and top | 1.0 % and 2.0 % | 0.39 % and 1.70 % (VSS; VDD 1.69 %) | sign-off, ir | 102b10e, 86d7779 |
-| DRC and LVS | no class beyond a stock block's | tile clean (13,554 stock markers not judged); top DRC clean in 224 sampled windows (128,429 stock markers in 18 rules), LVS clean | sign-off, drc and lvs | 102b10e, 86d7779 |
-| router violations | 0 | tile 0; top 0 | tile-route-3, top-route-3 | dd88d7a, 102b10e |
+| top setup and hold slack, all modes and corners | 0 or more | +8.1 ps (SS) and +1.3 ps (FF) | top-route-4, sign-off | b778f32 |
+| flat timing across the hierarchy, setup and hold | 0 or more | setup -5.7 ps in func at SS on `scan_out[4]`, met in shift; hold met in both modes (+1.3 ps at FF) | `make flat-timing`, top-route-4 | 97fc097 |
+| clock insertion at SS, `clk` and `ctrl_clk` | 595 ps and 714 ps | 579.7 ps and 735.4 ps (flat, sign-off parasitics), within the check's 50 ps | `make clock-tree`, top-route-4 | 97fc097 |
+| clock skew across the engine | at most 100 ps | 84.6 ps | `make clock-tree`, top-route-4 | 97fc097 |
+| SLVT share of cells, tile and top | at most 28 % | 15.4 % and 14.5 % | `make cell-mix` | f22b699, 97fc097 |
+| hold-buffer share of cell area, tile and top | under 8 % | 2.59 % and 5.77 % | `make cell-mix` | f22b699, 97fc097 |
+| static IR drop, tile and top | 1.0 % and 2.0 % | 0.39 % and 1.70 % (VSS and VDD) | sign-off, ir | 102b10e, b778f32 |
+| DRC and LVS | no class beyond a stock block's | tile clean (13,554 stock markers not judged); top: 2 markers of M6.W.3 in 224 sampled windows (128,928 stock markers in 18 rules not judged), LVS clean | sign-off, drc and lvs | 102b10e, b778f32 |
+| router violations | 0 | tile 0; top 0 | tile-route-3, top-route-4 | dd88d7a, 4ff89d5 |
 | tile pins at matching west and east offsets | every tile-to-tile signal | 560 of 560 pairs on the routed tile | `scripts/check_tile_edges.py` | b66d8c4 |
-| scan chains through the engine | every flop on a chain of one clock | 48,078 of 48,078 flops on six chains, shifted through the routed netlists (SCAN PASS) | `make scan-shift` | 86d7779 |
+| scan chains through the engine | every flop on a chain of one clock | 48,078 of 48,078 flops on six chains, shifted through the routed netlists (SCAN PASS) | `make scan-shift`, top-route-4 | 97fc097 |
 | control outputs known after each reset (Icarus) | none unknown | none unknown, each reset alone and both | `make reset-x` | f22b699 |
 | tile cells, routed | plan 25,000 | 35,217 (32,446 at synthesis) | tile-route-3 | dd88d7a |
-| top cells, routed, tiles excluded | plan 16,000; the limits plan 32,000 logic cells | 42,835 | top-route-3 | 86d7779 |
+| top cells, routed, tiles excluded | plan 16,000; the limits plan 32,000 logic cells | 43,495 | top-route-4 | 97fc097 |
 
 Sign-off is the installed `signoff` command. Only its verdict SIGNOFF PASS counts as signed off;
 the project's own scripts cover flat timing, the clock tree across the engine, the cell mix, the
@@ -65,27 +66,32 @@ scan chains and the four-state reset simulation, which the command does not meas
 
 ## Known weaknesses
 
-- The top misses sign-off on slack alone (run top-route-3, runs/top-route-3.rst). The path from
-  `ctrl_rst_n` to `axil_rvalid` is combinational by design (the AXI valid outputs are gated by the
-  control reset), and its 1,000 ps port budgets at each end leave 222 ps of the `ctrl_clk` cycle,
-  2.4 ps short with every cell already SLVT. The pins sit at the south end of the west edge and
-  the control block's cells are centred 101 um in and 71 um up, so the path crosses about 170 um
-  each way; moving those pins up the edge and the block against it needs another top run. Two `opret_data` inputs miss hold at FF by up to
-  0.67 ps with their cells already at the slowest flavour.
+- The top misses sign-off on DRC alone (run top-route-4, runs/top-route-4.rst). The clock trunk's
+  rule draws M6 and M7 at 64 nm, twice the minimum width, and the deck flags both ends of any such
+  piece shorter than 641 nm. The routed top holds nine; the two markers come from the one piece
+  (of `ctrl_clk`) that lies in a sampled window. M6 and M7 allow 32 and 160 nm only, so the rule
+  needs a legal width (double spacing alone, or 160 nm) and the top a new route. A 96 nm patch
+  broke the wide-wire spacing twice and was removed.
+- Flat timing misses setup by 5.7 ps on `scan_out[4]` in the functional mode. The path's last
+  wire to the west-edge pin takes 371.5 ps behind one buffer, with a slew of 1,117 ps, which no
+  limit of the flow's mode caught; the top alone passes it.
 - The top's ECO stage only swaps threshold flavours, which keeps every wire. Adding cells on the
   routed database failed twice on the routed tile: the detailed router took every net that had
   guides up again, and with the unchanged nets' guides cleared it counted 709,521 violations
   (run eco-trial-2 in runs/runs.csv).
-- The `clk` insertion across the engine is 543.2 ps against 595 ps. The trunk's double-width
-  nets came out about 50 ps faster than the tree step's single-width estimate. Slowing the shared
-  trunk buffers by flavour lifted it, but cost hold on a `ctrl_clk` input (-3.0 ps) and was not
-  kept.
-- The IR margin is small: 1.70 % against 2 % at the worst point, a register and clock buffer of
-  `u_passacc` at the end of a short row beside the SRAM pairs. The bump plan (two rows of 16 um
+- The tree step's clock wire estimate is fitted to one routed top (0.6 of M6's resistance). On
+  top-route-4 it left `clk` 15 ps early and `ctrl_clk` 21 ps late, and the skew across the engine
+  rose to 84.6 ps, with the slot registers of `u_sram2` latest.
+- The repair after global routing reads the constraints before any parasitics, so its port
+  budgets take a reference register chosen without wires. The ECO had the same fault, which left
+  a hold miss of 0.75 ps on `opret_data[96]` unseen until its order was fixed.
+- The IR margin is small: 1.70 % on both rails against 2 % (run top-route-4). The worst VSS
+  point is a clock buffer of the region's tree at the second SRAM pair, and the worst
+  VDD point a register of `u_passacc` beside the SRAM pairs. The bump plan (two rows of 16 um
   pads, VDD and VSS alternating 21.76 um apart) is the project's, not an assembly's.
 - Global routing dropped the non-default rule on one trunk net and two leaf nets to clear
   overflow. The west ports sit in the strip that the trunk crosses, and global routing's estimate
-  of the `scan_out[4]` path there was 77.6 ps short of setup; routed, it met.
+  of the `scan_out[4]` path there was 105.6 ps short of setup in the flow's mode.
 - The tile's worst hold slack at the fast corner is +2.6 ps, less than the 4 to 6 ps by which
   flat timing can read hold inside a block worse than the block alone.
 - Mutant 102 of the tile (reset of the feed's `last_q`) is caught only by the bench of the tile
@@ -134,7 +140,8 @@ and installs pytest.
 | `make route-pictures` | the routed layout pictures of the run records, from the flow's final reports |
 
 `THREADS` sets the thread count of every tool (default 4); results repeat at a fixed count.
-The runs recorded here used eight threads for the tile and ten for the top (detailed route on 13).
+The runs recorded here used eight threads for the tile and ten for the top (detailed route on 13);
+top-route-4 ran its clock tree and both routers on 13.
 
 ## Layout
 
