@@ -51,8 +51,8 @@ clock-tree:
 
 # cell mix of a routed level, or of both
 LEVEL ?= both
-TILE_ODB ?= build/wge_tile/results/asap7/wge_tile/base/6_final.odb
-TOP_ODB ?= build/wge/results/asap7/wge/eco/6_final.odb
+TILE_ODB ?= build/wge_tile/results/asap7/wge_tile/eco_hold/6_final.odb
+TOP_ODB ?= build/wge/results/asap7/wge/eco_hold2/6_final.odb
 REGION_WIDTH ?= $(shell sed -n 's/^export REGION_WIDTH *= *//p' flow/wge/config.mk)
 CELL_MIX_CHECK ?= 1
 

@@ -4,7 +4,7 @@ import sys
 
 import odb
 
-database = os.environ.get("WIRE_WIDTH_ODB", "build/wge/results/asap7/wge/eco/6_final.odb")
+database = os.environ.get("WIRE_WIDTH_ODB", "build/wge/results/asap7/wge/eco_hold2/6_final.odb")
 layers = os.environ.get("WIRE_WIDTH_LAYERS", "M6 M7").split()
 if not os.path.isfile(database):
     sys.exit(f"missing database {database}")

@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/wge_tile/results/asap7/wge_tile/base/1_2_yosys.v"
-odb = "build/wge_tile/results/asap7/wge_tile/base/6_final.odb"
-gds = "build/wge_tile/results/asap7/wge_tile/base/6_final.gds"
+odb = "build/wge_tile/results/asap7/wge_tile/eco_hold/6_final.odb"
+gds = "build/wge_tile/results/asap7/wge_tile/eco_hold/6_final.gds"
 
 [[mode]]
 name = "func"

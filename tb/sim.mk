@@ -1,7 +1,7 @@
 SIM_BUILD ?= build/sims
 SIM_THREADS ?= 2
-SCAN_TOP_NETLIST ?= build/wge/results/asap7/wge/eco/6_final.v
-SCAN_TILE_NETLIST ?= build/wge_tile/results/asap7/wge_tile/base/6_final.v
+SCAN_TOP_NETLIST ?= build/wge/results/asap7/wge/eco_hold2/6_final.v
+SCAN_TILE_NETLIST ?= build/wge_tile/results/asap7/wge_tile/eco_hold/6_final.v
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 

@@ -81,6 +81,6 @@ export MIN_CLK_ROUTING_LAYER = M6
 # detailed route
 export POST_DETAIL_ROUTE_TCL = $(top_flow)/route_names.tcl
 
-# stream-out with the routed tile's layout; the SRAM is an abstract without one
-export ADDITIONAL_GDS = $(project)/build/wge_tile/results/asap7/wge_tile/base/6_final.gds
+# stream-out with the final tile's layout (after its hold round); the SRAM is an abstract without one
+export ADDITIONAL_GDS = $(project)/build/wge_tile/results/asap7/wge_tile/eco_hold/6_final.gds
 export GDS_ALLOW_EMPTY = fakeram_.*|DFFHQN[VH][24].*

@@ -43,36 +43,36 @@ handoff_check_sdc = for mode in $(handoff_modes); do \
   || status=1; cat $(handoff_work)/$(1)_$$mode.check.log; \
   done
 
-top_view_run = $(top) RUN_SCRIPT=$(CURDIR)/flow/wge/top_views.tcl TOP_DATABASE=$(CURDIR)/$(eco_results)/6_final.odb \
+top_view_run = $(top) RUN_SCRIPT=$(CURDIR)/flow/wge/top_views.tcl TOP_DATABASE=$(CURDIR)/$(top_final)/6_final.odb \
   TOP_SDC=$(CURDIR)/constraints/wge_func.sdc TOP_VIEWS=$(CURDIR)/$(top_handoff)
 
 .PHONY: handoff
 
-handoff: $(eco_results)/6_final.odb $(tile_views)/wge_tile.lef
+handoff: $(top_final)/6_final.odb $(tile_views)/wge_tile.lef
 	$(if $(filter-out 6_final,$(TILE_VIEW_STAGE)),$(error the hand-off takes the views of the routed tile, not $(TILE_VIEW_STAGE)))
 	rm -rf $(handoff_dir) $(handoff_stage)
 	mkdir -p $(handoff_work) $(tile_handoff) $(top_handoff)
 # tile edges, placed and routed, before any view is written
 	python3 scripts/check_tile_edges.py $(tile_results)/3_3_place_gp.odb
-	python3 scripts/check_tile_edges.py $(tile_results)/6_final.odb
+	python3 scripts/check_tile_edges.py $(tile_final)/6_final.odb
 # tile
-	cp $(tile_results)/6_final.gds $(tile_handoff)/wge_tile.gds
-	cp $(tile_results)/6_final.v $(tile_handoff)/wge_tile.v
+	cp $(tile_final)/6_final.gds $(tile_handoff)/wge_tile.gds
+	cp $(tile_final)/6_final.v $(tile_handoff)/wge_tile.v
 	cp $(tile_views)/wge_tile.lef $(tile_views)/wge_tile_slow.lib $(tile_views)/wge_tile_fast.lib \
 	  $(tile_views)/wge_tile_typical.lib $(tile_handoff)/
 	cp $(tile_parasitics)/SS.spef $(tile_handoff)/wge_tile_SS.spef
 	cp $(tile_parasitics)/FF.spef $(tile_handoff)/wge_tile_FF.spef
-	@$(call handoff_sdc,wge_tile,$(tile_results)/6_final.odb,tile_libraries)
+	@$(call handoff_sdc,wge_tile,$(tile_final)/6_final.odb,tile_libraries)
 # top
-	cp $(eco_results)/6_final.gds $(top_handoff)/wge.gds
-	cp $(eco_results)/6_final.v $(top_handoff)/wge.v
+	cp $(top_final)/6_final.gds $(top_handoff)/wge.gds
+	cp $(top_final)/6_final.v $(top_handoff)/wge.v
 	cp $(top_parasitics)/SS.spef $(top_handoff)/wge_SS.spef
 	cp $(top_parasitics)/FF.spef $(top_handoff)/wge_FF.spef
 	$(top_view_run) TOP_SPEF=$(CURDIR)/$(top_handoff)/wge_SS.spef VIEW_CORNER=slow run > $(handoff_work)/wge_slow.log 2>&1 \
 	  || { tail -20 $(handoff_work)/wge_slow.log; exit 1; }
 	$(top_view_run) TOP_SPEF=$(CURDIR)/$(top_handoff)/wge_FF.spef VIEW_CORNER=fast run > $(handoff_work)/wge_fast.log 2>&1 \
 	  || { tail -20 $(handoff_work)/wge_fast.log; exit 1; }
-	@$(call handoff_sdc,wge,$(eco_results)/6_final.odb,top_libraries)
+	@$(call handoff_sdc,wge,$(top_final)/6_final.odb,top_libraries)
 # checks of the written views; all of them run, and any failure keeps the views out of build/handoff
 	@status=0; \
 	$(PYTHON_EXE) scripts/check_handoff_gds.py $(top_handoff)/wge.gds $(tile_handoff)/wge_tile.gds \

@@ -22,16 +22,46 @@ $(tile_results)/6_final.spef $(tile_results)/6_final.gds: $(tile_results)/6_fina
 
 tile: $(tile_results)/6_final.odb
 
+# a hold-buffer round on the routed tile: the repair after global routing kept a hold margin, and
+# detailed routing takes part of it (runs/tile-eco-hold-1.rst). The round reads the flow's
+# extraction of the routed tile, which is sign-off's but for the hierarchy divider of its names,
+# adds buffers against ECO_HOLD_TARGET at the fast corner with every other cell locked, and routes
+# only their nets again; its database is the tile's final one, which its views, the top and sign-off read
+tile_final = build/wge_tile/results/asap7/wge_tile/eco_hold
+ECO_SETUP_MARGIN ?= 3
+ECO_HOLD_MARGIN ?= 4
+ECO_HOLD_TARGET ?= 8
+
+$(stamps)/tile-eco-hold: $(tile_results)/6_final.odb $(tile_results)/6_final.spef flow/wge/eco_hold.tcl \
+  constraints/wge_tile_func.sdc $(tile_sdc) $(tile_config) FORCE
+	@$(call stamp,$(flow_settings) ECO_SETUP_MARGIN ECO_HOLD_TARGET)
+
+$(tile_final)/6_final.odb: $(stamps)/tile-eco-hold
+	rm -rf $(tile_final) build/wge_tile/logs/asap7/wge_tile/eco_hold build/wge_tile/reports/asap7/wge_tile/eco_hold
+	mkdir -p $(tile_final)
+	cp $(tile_results)/6_1_fill.odb $(tile_results)/6_1_fill.sdc $(tile_results)/5_route.sdc $(tile_final)/
+	$(tile) FLOW_VARIANT=eco_hold RUN_SCRIPT=$(CURDIR)/flow/wge/eco_hold.tcl ECO_SDC=$(CURDIR)/constraints/wge_tile_func.sdc \
+	  ECO_SPEF=$(CURDIR)/$(tile_results)/6_final.spef ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) run
+	$(tile) FLOW_VARIANT=eco_hold do-6_final.sdc do-6_report do-gds
+
+$(tile_final)/6_final.spef $(tile_final)/6_final.gds $(tile_final)/6_final.v: $(tile_final)/6_final.odb ;
+
+.PHONY: tile-eco-hold
+tile-eco-hold: $(tile_final)/6_final.odb
+
 # tile views, one corner per session, or the fast view takes the slow clock-to-output; the
 # constraints give the clock port no driving cell, which the views would count into every arc.
-# CI writes them from the placed tile (TILE_VIEW_STAGE=3_3_place_gp), which has no parasitics.
+# They are written from the tile's final database, after its hold round; CI writes them from the
+# placed tile (TILE_VIEW_STAGE=3_3_place_gp), which has no parasitics.
 TILE_VIEW_STAGE ?= 6_final
-tile_view_spef = $(if $(filter 6_final,$(TILE_VIEW_STAGE)),$(CURDIR)/$(tile_results)/6_final.spef)
+tile_view_db = $(if $(filter 6_final,$(TILE_VIEW_STAGE)),$(tile_final),$(tile_results))/$(TILE_VIEW_STAGE).odb
+tile_view_spef = $(if $(filter 6_final,$(TILE_VIEW_STAGE)),$(tile_final)/6_final.spef)
 tile_view_run = $(tile) WORK_HOME=$(CURDIR)/build/wge/tile-run RUN_SCRIPT=$(CURDIR)/flow/wge/tile_views.tcl \
-  TILE_DATABASE=$(CURDIR)/$(tile_results)/$(TILE_VIEW_STAGE).odb TILE_SPEF=$(tile_view_spef) \
+  TILE_DATABASE=$(CURDIR)/$(tile_view_db) TILE_SPEF=$(if $(tile_view_spef),$(CURDIR)/$(tile_view_spef)) \
   TILE_SDC=$(CURDIR)/constraints/wge_tile_func.sdc TILE_VIEWS=$(CURDIR)/$(tile_views)
 
-$(stamps)/tile-views: $(tile_results)/$(TILE_VIEW_STAGE).odb $(if $(tile_view_spef),$(tile_results)/6_final.spef) \
+$(stamps)/tile-views: $(tile_view_db) $(tile_view_spef) \
   flow/wge/tile_views.tcl constraints/wge_tile_func.sdc $(tile_sdc) $(tile_config) FORCE
 	@$(call stamp,FLOW_VERSION)
 
@@ -87,7 +117,7 @@ top_route_hooks = $(addprefix flow/wge/,clock_trunk.tcl cts.tcl trunk_parasitics
   route_names.tcl)
 
 $(stamps)/top-route: $(top_results)/3_3_place_gp.odb $(top_results)/2_floorplan.sdc $(top_route_hooks) $(top_sdc) \
-  $(tile_view_files) $(tile_results)/6_final.gds $(top_config) FORCE
+  $(tile_view_files) $(tile_final)/6_final.gds $(top_config) FORCE
 	@$(call stamp,$(flow_settings))
 
 $(top_results)/6_final.odb: $(stamps)/top-route
@@ -101,14 +131,11 @@ $(top_route_files): $(top_results)/6_final.odb ;
 
 top: $(top_results)/6_final.odb
 
-# threshold swaps on the routed top for the last setup and hold misses, with the routing unchanged;
-# its database and GDS are the top's sign-off data
+# threshold swaps on the routed top for the last setup and hold misses, with the routing unchanged
 eco_results = build/wge/results/asap7/wge/eco
-ECO_SETUP_MARGIN ?= 3
-ECO_HOLD_MARGIN ?= 4
 
 $(stamps)/top-eco: $(top_route_files) flow/wge/eco_vt.tcl constraints/wge_func.sdc constraints/wge.sdc /opt/signoff/sdc.tcl \
-  $(tile_view_files) $(tile_results)/6_final.gds $(top_config) FORCE
+  $(tile_view_files) $(tile_final)/6_final.gds $(top_config) FORCE
 	@$(call stamp,$(flow_settings) ECO_SETUP_MARGIN ECO_HOLD_MARGIN)
 
 $(eco_results)/6_final.odb: $(stamps)/top-eco
@@ -119,44 +146,46 @@ $(eco_results)/6_final.odb: $(stamps)/top-eco
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) run
 	$(top) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
+$(eco_results)/6_final.spef: $(eco_results)/6_final.odb ;
+
 top-eco: $(eco_results)/6_final.odb
 
-# hold buffers on the ECO's routed top (an experiment, not part of make signoff): buffers against the
-# flow's hold margin, placed with every other cell locked, and only their nets routed again; its
-# database and GDS are written as the eco_hold variant. It reads sign-off's extraction of the
-# database that it starts from, at each corner (a top sign-off run of that database must have been
-# made, as for make handoff); ECO_HOLD_SPEF=$(eco_results)/6_final.spef gives the flow's own, as run
-# top-eco-hold-1 read. A second round starts from the first's variant:
-#   make top-eco-hold ECO_HOLD_FROM=eco_hold ECO_HOLD_VARIANT=eco_hold2 ECO_HOLD_SPEF="slow ... fast ..."
-ECO_HOLD_FROM ?= eco
-ECO_HOLD_VARIANT ?= eco_hold
-eco_hold_from = build/wge/results/asap7/wge/$(ECO_HOLD_FROM)
-eco_hold_results = build/wge/results/asap7/wge/$(ECO_HOLD_VARIANT)
-ECO_HOLD_TARGET ?= 8
-ECO_HOLD_SPEF ?= slow $(CURDIR)/$(TOP_PARASITICS)/SS.spef fast $(CURDIR)/$(TOP_PARASITICS)/FF.spef
+# two hold-buffer rounds on the ECO's routed top, as on the tile: the first from the ECO's database,
+# the second from the first's routed result, since detailed routing around the first's buffers
+# moves wires that it did not touch (runs/top-eco-hold-2.rst). Each reads the flow's extraction of
+# the database that it starts from, which is sign-off's but for the hierarchy divider. The second
+# round's database and GDS are the top's sign-off data.
+top_hold1 = build/wge/results/asap7/wge/eco_hold
+top_final = build/wge/results/asap7/wge/eco_hold2
+top_hold_inputs = flow/wge/eco_hold.tcl constraints/wge_func.sdc constraints/wge.sdc /opt/signoff/sdc.tcl \
+  $(tile_view_files) $(tile_final)/6_final.gds $(top_config)
+
+# $(call top_hold_round,FROM,VARIANT)
+top_hold_round = rm -rf build/wge/results/asap7/wge/$(2) build/wge/logs/asap7/wge/$(2) build/wge/reports/asap7/wge/$(2) && \
+  mkdir -p build/wge/results/asap7/wge/$(2) && \
+  cp $(1)/6_1_fill.odb $(1)/6_1_fill.sdc $(1)/5_route.sdc build/wge/results/asap7/wge/$(2)/ && \
+  $(top) FLOW_VARIANT=$(2) RUN_SCRIPT=$(CURDIR)/flow/wge/eco_hold.tcl ECO_SDC=$(CURDIR)/constraints/wge_func.sdc \
+    ECO_SPEF=$(CURDIR)/$(1)/6_final.spef ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) run \
+  && $(top) FLOW_VARIANT=$(2) do-6_final.sdc do-6_report do-gds
+
+$(stamps)/top-eco-hold1: $(eco_results)/6_final.odb $(eco_results)/6_final.spef $(top_hold_inputs) FORCE
+	@$(call stamp,$(flow_settings) ECO_SETUP_MARGIN ECO_HOLD_TARGET)
+
+$(top_hold1)/6_final.odb: $(stamps)/top-eco-hold1
+	$(call top_hold_round,$(eco_results),eco_hold)
+
+$(top_hold1)/6_final.spef: $(top_hold1)/6_final.odb ;
+
+$(stamps)/top-eco-hold2: $(top_hold1)/6_final.odb $(top_hold1)/6_final.spef $(top_hold_inputs) FORCE
+	@$(call stamp,$(flow_settings) ECO_SETUP_MARGIN ECO_HOLD_TARGET)
+
+$(top_final)/6_final.odb: $(stamps)/top-eco-hold2
+	$(call top_hold_round,$(top_hold1),eco_hold2)
+
+$(top_final)/6_final.gds $(top_final)/6_final.v $(top_final)/6_final.spef: $(top_final)/6_final.odb ;
 
 .PHONY: top-eco-hold
-top-eco-hold: $(eco_results)/6_final.odb
-	test -f $(eco_hold_from)/6_final.odb
-	mkdir -p $(eco_hold_results)
-	cp $(eco_hold_from)/6_1_fill.odb $(eco_hold_from)/6_1_fill.sdc $(eco_hold_from)/5_route.sdc $(eco_hold_results)/
-	$(top) FLOW_VARIANT=$(ECO_HOLD_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/wge/eco_hold.tcl ECO_SDC=$(CURDIR)/constraints/wge_func.sdc \
-	  ECO_SPEF="$(ECO_HOLD_SPEF)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	  ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) run
-	$(top) FLOW_VARIANT=$(ECO_HOLD_VARIANT) do-6_final.sdc do-6_report do-gds
-
-# the same hold-buffer round on the routed tile (an experiment, not part of make signoff), from the
-# flow's extraction, which equals sign-off's but for the hierarchy divider of its names
-tile_eco_hold_results = build/wge_tile/results/asap7/wge_tile/eco_hold
-
-.PHONY: tile-eco-hold
-tile-eco-hold: $(tile_results)/6_final.odb
-	mkdir -p $(tile_eco_hold_results)
-	cp $(tile_results)/6_1_fill.odb $(tile_results)/6_1_fill.sdc $(tile_results)/5_route.sdc $(tile_eco_hold_results)/
-	$(tile) FLOW_VARIANT=eco_hold RUN_SCRIPT=$(CURDIR)/flow/wge/eco_hold.tcl ECO_SDC=$(CURDIR)/constraints/wge_tile_func.sdc \
-	  ECO_SPEF=$(CURDIR)/$(tile_results)/6_final.spef ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	  ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) run
-	$(tile) FLOW_VARIANT=eco_hold do-6_final.sdc do-6_report do-gds
+top-eco-hold: $(top_final)/6_final.odb
 
 # the top's bump sites, for the [power] table of signoff/wge.toml
 bump-sites: $(top_results)/3_3_place_gp.odb
@@ -166,21 +195,22 @@ bump-sites: $(top_results)/3_3_place_gp.odb
 
 # every level to GDS, the sign-off command on each, and the project's own sign-off scripts
 .PHONY: signoff
-signoff: top-eco
-	signoff run signoff/wge_tile.toml --out build/signoff/wge_tile -j $(THREADS)
-	signoff run signoff/wge.toml --out build/signoff/wge -j $(THREADS)
+SIGNOFF_FLAGS ?=
+signoff: top-eco-hold
+	signoff run signoff/wge_tile.toml --out build/signoff/wge_tile -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/wge.toml --out build/signoff/wge -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory handoff
-	python3 scripts/check_scan_chains.py wge_tile $(tile_results)/6_final.odb
+	python3 scripts/check_scan_chains.py wge_tile $(tile_final)/6_final.odb
 	$(MAKE) --no-print-directory scan-shift reset-x cell-mix clock-tree flat-timing
 
 # port paths in the functional mode, as the repair after global routing reads them (global routes of
-# 5_1_grt.odb) and as sign-off does (the routed ECO database with sign-off's extraction)
+# 5_1_grt.odb) and as sign-off does (the top's final database with sign-off's extraction)
 .PHONY: port-paths
 port_path_run = $(top) RUN_SCRIPT=$(CURDIR)/flow/wge/port_paths.tcl PORT_SDC=$(CURDIR)/constraints/wge_func.sdc
 PORT_LIMIT ?= 5
-# the routed reading: the ECO's database by default; the routed database before the ECO, with a
+# the routed reading: the top's final database by default; the routed database before the ECO, with a
 # sign-off extraction of it in TOP_PARASITICS, separates the global-route estimate from the ECO
-PORT_ROUTED_DB ?= $(eco_results)/6_final.odb
+PORT_ROUTED_DB ?= $(top_final)/6_final.odb
 port-paths:
 	mkdir -p build/sta
 	$(port_path_run) PORT_DB=$(CURDIR)/$(top_results)/5_1_grt.odb PORT_SPEF= PORT_OUT=$(CURDIR)/build/sta/port_paths_grt.txt run \
