@@ -18,10 +18,16 @@ if {$::env(PORT_SPEF) eq ""} {
   } else {
     global_route -congestion_iterations 30 -allow_congestion
   }
+  # PORT_ESTIMATE=placement reads the same database with the Steiner-tree estimate instead
+  set estimate [expr {[info exists ::env(PORT_ESTIMATE)] && $::env(PORT_ESTIMATE) ne "" ? $::env(PORT_ESTIMATE) : "global_routing"}]
   source [file join [file dirname [info script]] trunk_parasitics.tcl]
-  estimate_parasitics -global_routing
-  utl::info FLW 960 "port paths on global routes: [trunk_parasitics global_routing]"
-  set source "global routes of $::env(PORT_DB)"
+  estimate_parasitics -$estimate
+  utl::info FLW 960 "port paths on the $estimate estimate: [trunk_parasitics $estimate]"
+  # PORT_CLOCK_SCALE="C ELMORE" divides the clock nets' estimated capacitance and Elmore delay
+  if {[info exists ::env(PORT_CLOCK_SCALE)] && $::env(PORT_CLOCK_SCALE) ne ""} {
+    utl::info FLW 964 "clock nets scaled by $::env(PORT_CLOCK_SCALE): [clock_net_scaling {*}$::env(PORT_CLOCK_SCALE)]"
+  }
+  set source "$estimate estimate of $::env(PORT_DB), [file tail $::env(LAYER_PARASITICS_FILE)]"
 } else {
   foreach {corner spef} $::env(PORT_SPEF) {
     read_spef -corner $corner $spef
@@ -35,6 +41,20 @@ set_propagated_clock [all_clocks]
 set out [open $::env(PORT_OUT) w]
 puts $out "# port paths, [file tail $::env(PORT_SDC)], $source"
 puts $out "# written by flow/wge/port_paths.tcl"
+# each clock's mean late arrival at the register and macro clock pins that it reaches
+foreach clock [all_clocks] {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins -rise_clock $clock] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival ne "INF" && $arrival ne "-INF"} {
+      lappend arrivals $arrival
+    }
+  }
+  if {[llength $arrivals]} {
+    puts $out [format "# clock %s: %d clock pins, mean late arrival %.1f ps" [get_full_name $clock] [llength $arrivals] \
+      [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+  }
+}
 foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
   foreach side {max min} corner {slow fast} {
     set paths [find_timing_paths -path_delay $side -corner $corner \

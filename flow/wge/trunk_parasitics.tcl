@@ -64,3 +64,45 @@ proc trunk_parasitics {source} {
   }
   return [expr {[llength $models] / 4}]
 }
+
+# The global-route estimate gives the clock nets below the trunk more capacitance and, more so,
+# more Elmore delay than sign-off's extraction of the routed nets: median ratios 1.29 and 1.48 on
+# the routed top before its ECO, and 1.30 and 1.45 on the tile, with the layer values of
+# runs/port-paths-2.rst. This scales the estimated reduced model of every clock net that the trunk
+# rule does not cover by those factors (capacitance and Elmore delay divided by them); returns the
+# number of nets scaled.
+proc clock_net_scaling {c_factor elmore_factor} {
+  set block [ord::get_db_block]
+  set rule [$block findNonDefaultRule clock_trunk]
+  set count 0
+  sta::find_timing
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ($rule ne "NULL" && [$net getNonDefaultRule] eq $rule)} {
+      continue
+    }
+    set sta_net [get_nets -quiet [$net getName]]
+    if {$sta_net eq ""} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects $sta_net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set loads [get_pins -quiet -of_objects $sta_net -filter "direction == input"]
+    set pi [sta::find_pi_elmore $driver rise max]
+    if {[llength $pi] != 3} {
+      continue
+    }
+    lassign $pi c2 rpi c1
+    set elmores [lmap load $loads {sta::find_elmore $driver $load rise max}]
+    sta::set_pi_model $driver [sta::capacitance_sta_ui [expr {$c2 / $c_factor}]] [sta::resistance_sta_ui $rpi] \
+      [sta::capacitance_sta_ui [expr {$c1 / $c_factor}]]
+    foreach load $loads elmore $elmores {
+      if {$elmore ne ""} {
+        sta::set_elmore $driver $load [expr {max([sta::time_sta_ui $elmore] / $elmore_factor, 1e-6)}]
+      }
+    }
+    incr count
+  }
+  return $count
+}

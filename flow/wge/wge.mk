@@ -219,3 +219,19 @@ port-paths:
 	  PORT_SPEF="slow $(CURDIR)/$(TOP_PARASITICS)/SS.spef fast $(CURDIR)/$(TOP_PARASITICS)/FF.spef" \
 	  PORT_OUT=$(CURDIR)/build/sta/port_paths_routed.txt run > build/sta/port_paths_routed.log 2>&1
 	python3 scripts/compare_port_paths.py build/sta/port_paths_grt.txt build/sta/port_paths_routed.txt $(PORT_LIMIT)
+
+# the global-route estimate that the repair after global routing reads, written as SPEF, against
+# sign-off's extraction of a routed database net by net, with the extraction's values per layer
+# fitted from the routed DEF (runs/port-paths-2.rst). RC_EXTRACTION and RC_DEF must be of the same
+# netlist as RC_DB: by default the routed database before the ECO with the flow's extraction of it,
+# which is sign-off's but for the hierarchy divider. LAYER_PARASITICS_FILE=... gives other layer values.
+.PHONY: rc-compare
+RC_DB ?= $(top_results)/5_1_grt.odb
+RC_EXTRACTION ?= $(top_results)/6_final.spef
+RC_DEF ?= $(top_results)/6_final.def
+RC_OUT ?= build/sta/rc
+rc-compare:
+	mkdir -p $(RC_OUT)
+	$(top) RUN_SCRIPT=$(CURDIR)/flow/wge/grt_spef.tcl RC_DB=$(abspath $(RC_DB)) RC_SPEF=$(abspath $(RC_OUT))/grt.spef run \
+	  > $(RC_OUT)/grt_spef.log 2>&1 || { tail -5 $(RC_OUT)/grt_spef.log; exit 1; }
+	python3 scripts/rc_compare.py $(RC_OUT)/grt_slow.spef $(RC_EXTRACTION) $(RC_DEF) $(RC_OUT)/rc

@@ -13,17 +13,18 @@ and the choices behind the two levels. The README has the status and the figures
 | `make function` | `signoff` lock, design, bench, coverage and mutants of `wge` |
 | `make tile-place` / `make check-tile` | tile through global placement, then its floorplan, edge and scan chain checks |
 | `make tile` / `make top` | each level to GDS; the top is built on the routed tile's views |
-| `make top-eco` | threshold-swap ECO on the routed top, then its final database and GDS again; sign-off reads these |
-| `make top-eco-hold` | an experiment, not part of `make signoff`: hold buffers against the flow's 8 ps margin on the ECO's routed top, placed with every other cell locked and only their nets routed again, written as the `eco_hold` variant; reads the SS and FF SPEF of the top's sign-off run (`ECO_HOLD_SPEF`), and `ECO_HOLD_FROM` / `ECO_HOLD_VARIANT` make a second round from the first (runs/top-eco-hold-1.rst, runs/top-eco-hold-2.rst) |
-| `make tile-eco-hold` | the same round on the routed tile from the flow's extraction, written as the tile's `eco_hold` variant; an experiment, not part of `make signoff` (runs/tile-eco-hold-1.rst) |
+| `make top-eco` | threshold-swap ECO on the routed top, then its final database and GDS again |
+| `make tile-eco-hold` | a hold-buffer round on the routed tile: buffers against `ECO_HOLD_TARGET` (8 ps) at FF from the flow's extraction, placed with every other cell locked and only their nets routed again; its `eco_hold` variant is the tile's final database, from which its views are written and which sign-off reads (runs/tile-eco-hold-1.rst) |
+| `make top-eco-hold` | two such rounds on the top after the threshold ECO, the second on the first's routed result (variants `eco_hold` and `eco_hold2`); `eco_hold2` is the top's final database, which sign-off reads (runs/top-eco-hold-2.rst) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF (SS, FF) and SDC (func, shift) of both levels, checked, in build/handoff; needs both levels' sign-off runs |
-| `make signoff` | both levels to GDS, `signoff run` on each, and the project's own sign-off scripts |
+| `make signoff` | both levels to GDS through their hold rounds, `signoff run` on each (`SIGNOFF_FLAGS=--release` for a release), the hand-off views and the project's own sign-off scripts |
 | `make scan-shift` / `make reset-x` | scan shift through every chain of the routed engine; four-state reset simulation |
 | `make flat-timing` / `make clock-tree` / `make cell-mix` | flat timing, clock insertion and skew across the engine (hand-off netlists with the sign-off runs' parasitics), utilization, SLVT and hold-buffer shares |
 | `make wire-widths` | every M6 and M7 shape of a clock net in the routed top against the layers' legal widths |
 | `make hold-offset` | hold slack of the tile's endpoints in the flat view against the tile alone, at FF |
 | `make hold-buffers` | the routed top's hold buffers by path class, with the share that sign-off needs and the flow margin that caused the rest |
-| `make port-paths` | each port's worst setup and hold in `func`, as read on the global routes of 5_1_grt.odb and on the ECO's database with sign-off's SPEF (or on `PORT_ROUTED_DB` with the `TOP_PARASITICS` of its own sign-off extraction), compared port by port (runs/port-paths-1.rst) |
+| `make port-paths` | each port's worst setup and hold in `func`, as read on the global routes of 5_1_grt.odb and on the top's final database with sign-off's SPEF (or on `PORT_ROUTED_DB` with the `TOP_PARASITICS` of its own sign-off extraction), compared port by port (runs/port-paths-1.rst) |
+| `make rc-compare` | the global-route estimate of the top (`RC_DB`, default 5_1_grt.odb) written as SPEF and compared net by net with sign-off's extraction of a routed database (`RC_EXTRACTION`, `RC_DEF`), with the extraction's values per layer fitted (runs/port-paths-2.rst) |
 | `make bump-sites` | the top's bump sites for the sign-off configuration |
 | `make pin-table` | the top's pin table for the integration notes (doc/generated/wge_pins.rst), from the routed top or, with `PIN_SOURCE`, the hand-off abstract |
 | `make top-views TILE_VIEW_STAGE=5_1_grt` | the tile's abstract and timing views, one corner a session, from another stage of the tile (default: the routed tile) |
@@ -54,11 +55,14 @@ not start the stages after it. The thread count is not part of a stamp.
 | tile-floorplan | 2_floorplan.odb | 1_synth.odb and .sdc, the floorplan, grid and pin hooks |
 | tile-place | 3_3_place_gp.odb | 2_floorplan.odb and .sdc, the scan chain and placement check hooks |
 | tile-route | 6_final.odb | 3_3_place_gp.odb, 2_floorplan.sdc, the clock tree hook, wge_tile.sdc |
-| tile-views | build/wge/tile (LEF, slow, fast and typical Liberty) | the tile at `TILE_VIEW_STAGE` with its SPEF when routed, tile_views.tcl, wge_tile_func.sdc |
+| tile-eco-hold | eco_hold/6_final.odb | the routed tile's 6_final.odb and SPEF, eco_hold.tcl, wge_tile_func.sdc, `ECO_SETUP_MARGIN`, `ECO_HOLD_TARGET` |
+| tile-views | build/wge/tile (LEF, slow, fast and typical Liberty) | the tile's final database (eco_hold) with its SPEF, or the tile at another `TILE_VIEW_STAGE`, tile_views.tcl, wge_tile_func.sdc |
 | top-synth | 1_synth.odb | every RTL file, wge_flow.sdc, synth_tile_box.tcl, the tile's LEF and slow and fast Liberty |
 | top-place | 3_3_place_gp.odb | 1_synth.odb and .sdc, the floorplan to placement hooks, the tile's LEF and Liberty |
-| top-route | 6_final.odb | 3_3_place_gp.odb, 2_floorplan.sdc, the clock and route hooks, wge_flow.sdc, the tile's LEF, Liberty and GDS |
+| top-route | 6_final.odb | 3_3_place_gp.odb, 2_floorplan.sdc, the clock and route hooks, wge_flow.sdc, the tile's LEF, Liberty and final GDS |
 | top-eco | eco/6_final.odb | the routed top's fill database, SDC and SPEF, eco_vt.tcl, wge_func.sdc, the tile's LEF, Liberty and GDS |
+| top-eco-hold1 | eco_hold/6_final.odb | eco/6_final.odb and its SPEF, eco_hold.tcl, wge_func.sdc, the tile's LEF, Liberty and GDS, `ECO_SETUP_MARGIN`, `ECO_HOLD_TARGET` |
+| top-eco-hold2 | eco_hold2/6_final.odb | eco_hold/6_final.odb and its SPEF, and the same |
 
 A level's flow settings are its config.mk with flow/common/settings.mk and wire_rc.tcl, and a
 constraint file counts with the files it sources. Because the flow's own make judges its steps by
