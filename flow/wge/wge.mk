@@ -150,8 +150,34 @@ $(eco_results)/6_final.spef: $(eco_results)/6_final.odb ;
 
 top-eco: $(eco_results)/6_final.odb
 
-# two hold-buffer rounds on the ECO's routed top, as on the tile: the first from the ECO's database,
-# the second from the first's routed result, since detailed routing around the first's buffers
+# setup repair on the ECO's routed top, for an endpoint that the threshold swaps leave below the setup
+# margin: a strong buffer beside the driver of the longest wire on its worst path, placed with every
+# other cell locked, and only the changed nets routed again (eco_setup.tcl). With nothing below the
+# margin it writes the ECO's database unchanged.
+setup_results = build/wge/results/asap7/wge/eco_setup
+ECO_SETUP_BUFFER ?= BUFx12f_ASAP7_75t_SL
+
+$(stamps)/top-eco-setup: $(eco_results)/6_final.odb $(eco_results)/6_final.spef flow/wge/eco_setup.tcl \
+  constraints/wge_func.sdc constraints/wge.sdc /opt/signoff/sdc.tcl $(tile_view_files) $(tile_final)/6_final.gds \
+  $(top_config) FORCE
+	@$(call stamp,$(flow_settings) ECO_SETUP_MARGIN ECO_SETUP_BUFFER)
+
+$(setup_results)/6_final.odb: $(stamps)/top-eco-setup
+	rm -rf $(setup_results) build/wge/logs/asap7/wge/eco_setup build/wge/reports/asap7/wge/eco_setup
+	mkdir -p $(setup_results)
+	cp $(eco_results)/6_1_fill.odb $(eco_results)/6_1_fill.sdc $(eco_results)/5_route.sdc $(setup_results)/
+	$(top) FLOW_VARIANT=eco_setup RUN_SCRIPT=$(CURDIR)/flow/wge/eco_setup.tcl ECO_SDC=$(CURDIR)/constraints/wge_func.sdc \
+	  ECO_SPEF=$(CURDIR)/$(eco_results)/6_final.spef ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  ECO_SETUP_BUFFER=$(ECO_SETUP_BUFFER) run
+	$(top) FLOW_VARIANT=eco_setup do-6_final.sdc do-6_report
+
+$(setup_results)/6_final.spef: $(setup_results)/6_final.odb ;
+
+.PHONY: top-eco-setup
+top-eco-setup: $(setup_results)/6_final.odb
+
+# two hold-buffer rounds on the top after its setup repair, as on the tile: the first from the setup
+# repair's database, the second from the first's routed result, since detailed routing around the first's buffers
 # moves wires that it did not touch (runs/top-eco-hold-2.rst). Each reads the flow's extraction of
 # the database that it starts from, which is sign-off's but for the hierarchy divider. The second
 # round's database and GDS are the top's sign-off data.
@@ -168,11 +194,11 @@ top_hold_round = rm -rf build/wge/results/asap7/wge/$(2) build/wge/logs/asap7/wg
     ECO_SPEF=$(CURDIR)/$(1)/6_final.spef ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) run \
   && $(top) FLOW_VARIANT=$(2) do-6_final.sdc do-6_report do-gds
 
-$(stamps)/top-eco-hold1: $(eco_results)/6_final.odb $(eco_results)/6_final.spef $(top_hold_inputs) FORCE
+$(stamps)/top-eco-hold1: $(setup_results)/6_final.odb $(setup_results)/6_final.spef $(top_hold_inputs) FORCE
 	@$(call stamp,$(flow_settings) ECO_SETUP_MARGIN ECO_HOLD_TARGET)
 
 $(top_hold1)/6_final.odb: $(stamps)/top-eco-hold1
-	$(call top_hold_round,$(eco_results),eco_hold)
+	$(call top_hold_round,$(setup_results),eco_hold)
 
 $(top_hold1)/6_final.spef: $(top_hold1)/6_final.odb ;
 

@@ -1,0 +1,155 @@
+# setup repair on the routed top, after the threshold ECO and before the hold rounds: an endpoint
+# that the threshold swaps cannot bring above the setup margin (release 1.1's first build:
+# axil_rvalid at -12.0 ps at SS, a NOR2x2 in u_ctrl driving a 175 ps slew down the wire to the
+# port's buffer, every cell of the path already at its fastest flavour) needs a buffer or a larger
+# cell. This round repairs setup against ECO_SETUP_MARGIN on the routed wires; the new and resized
+# cells are placed with every other cell locked, and only their nets are routed again.
+#   ECO_SPEF           the routed database's extraction, one file read for both corners
+#   ECO_SDC            the constraints of the functional mode
+#   ECO_SETUP_MARGIN   setup margin to restore at the slow corner, ps
+#   ECO_SETUP_BUFFER   the buffer put on the longest wire of each path below it
+# The hold rounds that follow restore the hold margin.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_1_fill.odb
+# the wire values, which the repair needs for the new nets and for a buffer's longest wire
+source $::env(LAYER_PARASITICS_FILE)
+
+# parasitics ahead of the constraints: the port budgets take their reference register from the mean
+# clock arrival
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+utl::info FLW 980 "setup eco parasitics: $::env(ECO_SPEF)"
+set ::clock_tree_built 1
+source $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+set margin $::env(ECO_SETUP_MARGIN)
+set block [ord::get_db_block]
+
+proc setup_summary {label} {
+  set setup [sta::worst_slack -corner slow -max]
+  set hold [sta::worst_slack -corner fast -min]
+  set ends [find_timing_paths -path_delay max -corner slow -slack_max $::margin -group_path_count 100000 \
+    -endpoint_path_count 1]
+  utl::info FLW 981 [format "setup eco %s: setup %.1f ps at slow, hold %.1f ps at fast, %d endpoints below %s ps" \
+    $label $setup $hold [llength $ends] $::margin]
+  foreach path_end [lrange $ends 0 19] {
+    utl::info FLW 982 [format "  %8.1f  %s" [get_property $path_end slack] \
+      [get_full_name [get_property $path_end endpoint]]]
+  }
+  return [llength $ends]
+}
+
+if {[setup_summary before] == 0} {
+  utl::info FLW 983 "setup eco: nothing to repair"
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  return
+}
+
+# every instance keeps its place and its cell unless the repair changes it
+set kept {}
+foreach inst [$block getInsts] {
+  dict set kept [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# the repair's own buffering builds its trees from global routes, which the routed database does not
+# keep for every net (RSZ-0074 on u_ctrl/_0987_), so the round works on the paths directly: on each
+# endpoint below the margin, the longest wire of its worst path gets a strong buffer beside its
+# driver, which then drives the buffer alone
+set buffer_cell [lindex [get_lib_cells -quiet $::env(ECO_SETUP_BUFFER)] 0]
+if {$buffer_cell eq ""} {
+  utl::error FLW 986 "no cell $::env(ECO_SETUP_BUFFER)"
+}
+set ends [find_timing_paths -path_delay max -corner slow -slack_max $margin -group_path_count 100000 \
+  -endpoint_path_count 1]
+set buffered {}
+foreach path_end $ends {
+  set worst_delay 0
+  set worst {}
+  set previous {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {$previous ne "" && [get_property $pin direction] eq "input" \
+        && [get_property [lindex $previous 0] direction] eq "output"} {
+      set delay [expr {[get_property $point arrival] - [lindex $previous 1]}]
+      if {$delay > $worst_delay} {
+        set worst_delay $delay
+        set worst [list [lindex $previous 0] $pin]
+      }
+    }
+    set previous [list $pin [get_property $point arrival]]
+  }
+  if {![llength $worst]} {
+    continue
+  }
+  lassign $worst driver load
+  set net [get_nets -of_objects $driver]
+  set net_name [get_full_name $net]
+  if {[dict exists $buffered $net_name]} {
+    continue
+  }
+  set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+  set box [$inst getBBox]
+  set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  insert_buffer -buffer_cell $buffer_cell -net $net_name -load_pins $loads -location $location \
+    -buffer_name eco_setup_[dict size $buffered]
+  dict set buffered $net_name 1
+  utl::info FLW 987 [format "setup eco: %s, wire %.1f ps from %s to %s, buffer beside the driver" \
+    [get_full_name [get_property $path_end endpoint]] $worst_delay [get_full_name $driver] [get_full_name $load]]
+}
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $kept $name] || [lindex [dict get $kept $name] 1] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+utl::info FLW 984 "setup eco: [llength $changed] cells added or resized"
+
+# place the changed cells alone
+set changed_names [lmap inst $changed {$inst getName}]
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $changed_names [$inst getName]] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $kept $name] && [lindex [dict get $kept $name] 0] eq "PLACED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# the wires of every net on a changed cell go, and global routing takes them again
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 985 "setup eco: [dict size $nets] nets routed again"
+global_route -end_incremental
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
