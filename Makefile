@@ -119,8 +119,9 @@ pictures:
 # routed layout pictures from the flow's final reports, for the run records
 TILE_ROUTE_RUN ?= tile-route-3
 TOP_ROUTE_RUN ?= top-route-2
-TOP_ROUTE_VARIANT ?= base
-tile_reports = build/wge_tile/reports/asap7/wge_tile/base
+TOP_ROUTE_VARIANT ?= eco_hold2
+TILE_ROUTE_VARIANT ?= eco_hold
+tile_reports = build/wge_tile/reports/asap7/wge_tile/$(TILE_ROUTE_VARIANT)
 top_reports = build/wge/reports/asap7/wge/$(TOP_ROUTE_VARIANT)
 
 route-pictures:

@@ -9,9 +9,17 @@ from pathlib import Path
 
 
 def checksum(path):
+    """SHA-256 of a file; a SPEF's *DATE line in its header is left out, since a stage that runs
+    again writes the same parasitics under a new date"""
     digest = hashlib.sha256()
     with open(path, "rb") as stream:
+        first = True
         for block in iter(lambda: stream.read(1 << 20), b""):
+            if first and str(path).endswith(".spef"):
+                head, _, rest = block.partition(b"\n*DATE ")
+                if rest:
+                    block = head + b"\n" + rest.partition(b"\n")[2]
+            first = False
             digest.update(block)
     return digest.hexdigest()
 

@@ -1,0 +1,100 @@
+Release 1.1: hold rounds and a setup repair as stages of make signoff
+=====================================================================
+
+Release 1.1 makes the hold-buffer rounds of the experiments tile-eco-hold-1 and top-eco-hold-2/-3
+(runs/tile-eco-hold-1.rst, runs/top-eco-hold-2.rst) stages of ``make signoff``: one round on the
+routed tile ahead of its views, and two on the top after its threshold ECO. Its first build showed
+that the top, placed again on the tile's new views, routed one output path below zero setup,
+which the threshold ECO could not repair; a setup repair stage was added ahead of the top's hold
+rounds, and the same build was carried on from it.
+
+.. image:: images/release-1.1_routing.png
+
+.. image:: images/release-1.1_tile_routing.png
+
+The routed engine after its setup repair and hold rounds, and the routed tile after its hold
+round, from the flow's final routing views of this run.
+
+How it was run
+--------------
+
+A clone of main beside the project's own checkout, ``build`` a link to an empty folder under
+/var/cache, on the machine of the session (15 cores, 48 GB), with the installed ``signoff`` 1.6d.
+
+First run, commit 94d6d08::
+
+    make signoff THREADS=12 SIGNOFF_FLAGS=--release
+
+started at 22:07:48 on 2026-12-21 and ended at 00:14:33 with exit status 2 (126 minutes), when
+the top's sign-off failed:
+
+=====================================  ==============  =========================================
+stage                                  time            result
+=====================================  ==============  =========================================
+tile synthesis to placement            22:07 to 22:12
+tile clock tree to GDS                 22:12 to 22:38  0 router violations
+tile hold round                        22:38 to 22:51  64 endpoints under 8 ps, 66 buffers, 132
+                                                       nets routed again; router 352, 272, 271,
+                                                       0 violations (as in tile-eco-hold-1)
+tile views                             22:51 to 22:52  one corner a session
+top synthesis and placement            22:52 to 22:57
+top clock tree to GDS                  22:57 to 23:26  0 router violations
+top threshold ECO                      23:26 to 23:31  setup -12.0 ps before and after at SS
+                                                       (``axil_rvalid``: no cell left to speed
+                                                       up), hold at FF -10.3 to -4.5 ps
+top hold rounds                        23:31 to 23:48  round 1: 279 endpoints under 8 ps; round
+                                                       2: 3 endpoints, 1 buffer
+tile sign-off (``--release``)          to 23:54        SIGNOFF PASS wge_tile: 28 passed
+top sign-off (``--release``)           to 00:14        SIGNOFF FAIL wge: 28 passed; failed:
+                                                       slack, record
+=====================================  ==============  =========================================
+
+The top's failures::
+
+    FAIL  slack        35 of 36 items passed
+          fail output_setup/func/SS: -0.012099 ns (at least 0), ctrl_rst_n to axil_rvalid; 1 of 369 endpoints miss
+    FAIL  record       13 of 15 items passed
+          fail setup_slack_ns: -0.012099, recorded as 0.010619 (within 0.0222)
+          fail wire_length_um: 3.5494e+05, recorded as 3.4612e+05 (within 6.92e+03)
+
+The tile came out as in tile-eco-hold-1 (the same hold round and router passes, setup +55.1 ps,
+hold +7.9 ps at FF). The top, synthesized and placed again on the tile's new views, routed the
+combinational path from ``ctrl_rst_n`` to ``axil_rvalid`` (the valid held low in reset, within
+the 222 ps that the two port budgets leave of the 2,222 ps control period) at -12.0 ps at SS: a
+``NOR2x2`` in ``u_ctrl`` drives 21.5 fF down a wire to the port's buffer, with a 174.8 ps slew and
+51.3 ps of wire delay, and every cell of the path is already at its fastest flavour, so the
+threshold ECO had nothing to swap. In release 1.0 the same path had +10.6 ps. The record failed on
+the figures that the change of databases moved.
+
+The setup repair
+----------------
+
+``flow/wge/eco_setup.tcl`` (commit b33bc89) puts, for each endpoint below the setup margin, a
+strong buffer (``BUFx12f_ASAP7_75t_SL``) beside the driver of the longest wire on its worst path,
+places it with every other cell locked and routes only the changed nets. The repair's own
+buffering could not be used: it builds its trees from global routes, which the routed database
+does not keep for every net (RSZ-0074 on ``u_ctrl/_0987_``). On a copy of the first run's ECO
+database (three threads, outside ``make signoff``)::
+
+    setup eco before: setup -12.0 ps at slow, hold -4.5 ps at fast, 1 endpoints below 3 ps
+         -12.0  axil_rvalid
+    setup eco: axil_rvalid, wire 51.3 ps from u_ctrl/_3645_/Y to place1990/A, buffer beside the driver
+    setup eco: 1 cells added or resized
+    setup eco: 2 nets routed again
+
+Detailed routing ended with 0 violations, and its extraction read ``axil_rvalid`` at +18.1 ps,
+the worst setup of the top. ``make signoff`` now runs it after the threshold ECO, and the first
+hold round starts from its database.
+
+Second run
+----------
+
+The clone was brought to commit b33bc89 and ``make signoff THREADS=12 SIGNOFF_FLAGS=--record``
+run again in the same build, so that the content stamps redo only what changed. A first start
+(00:20) was stopped within a minute: ``flow/wge/trunk_parasitics.tcl``, an input of the top's
+route stage, had gained a procedure for the study of runs/port-paths-2.rst that the flow does not
+call, and the stage had already removed the top's results from placement on, so the top's clock
+tree and routing were made again. ``--record`` writes the run's figures to runs/signoff.csv in
+place of the release 1.0 rows, which the change of databases moved.
+
+RESULTS-PENDING

@@ -15,7 +15,8 @@ and the choices behind the two levels. The README has the status and the figures
 | `make tile` / `make top` | each level to GDS; the top is built on the routed tile's views |
 | `make top-eco` | threshold-swap ECO on the routed top, then its final database and GDS again |
 | `make tile-eco-hold` | a hold-buffer round on the routed tile: buffers against `ECO_HOLD_TARGET` (8 ps) at FF from the flow's extraction, placed with every other cell locked and only their nets routed again; its `eco_hold` variant is the tile's final database, from which its views are written and which sign-off reads (runs/tile-eco-hold-1.rst) |
-| `make top-eco-hold` | two such rounds on the top after the threshold ECO, the second on the first's routed result (variants `eco_hold` and `eco_hold2`); `eco_hold2` is the top's final database, which sign-off reads (runs/top-eco-hold-2.rst) |
+| `make top-eco-setup` | setup repair on the top after the threshold ECO: a strong buffer beside the driver of the longest wire on the worst path of each endpoint under `ECO_SETUP_MARGIN`, placed with every other cell locked and only the changed nets routed again; with nothing to repair it passes the ECO's database on unchanged (variant `eco_setup`; runs/release-1.1.rst) |
+| `make top-eco-hold` | two hold-buffer rounds on the top after its setup repair, the second on the first's routed result (variants `eco_hold` and `eco_hold2`); `eco_hold2` is the top's final database, which sign-off reads (runs/top-eco-hold-2.rst) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF (SS, FF) and SDC (func, shift) of both levels, checked, in build/handoff; needs both levels' sign-off runs |
 | `make signoff` | both levels to GDS through their hold rounds, `signoff run` on each (`SIGNOFF_FLAGS=--release` for a release), the hand-off views and the project's own sign-off scripts |
 | `make scan-shift` / `make reset-x` | scan shift through every chain of the routed engine; four-state reset simulation |
@@ -61,7 +62,8 @@ not start the stages after it. The thread count is not part of a stamp.
 | top-place | 3_3_place_gp.odb | 1_synth.odb and .sdc, the floorplan to placement hooks, the tile's LEF and Liberty |
 | top-route | 6_final.odb | 3_3_place_gp.odb, 2_floorplan.sdc, the clock and route hooks, wge_flow.sdc, the tile's LEF, Liberty and final GDS |
 | top-eco | eco/6_final.odb | the routed top's fill database, SDC and SPEF, eco_vt.tcl, wge_func.sdc, the tile's LEF, Liberty and GDS |
-| top-eco-hold1 | eco_hold/6_final.odb | eco/6_final.odb and its SPEF, eco_hold.tcl, wge_func.sdc, the tile's LEF, Liberty and GDS, `ECO_SETUP_MARGIN`, `ECO_HOLD_TARGET` |
+| top-eco-setup | eco_setup/6_final.odb | eco/6_final.odb and its SPEF, eco_setup.tcl, wge_func.sdc, the tile's LEF, Liberty and GDS, `ECO_SETUP_MARGIN`, `ECO_SETUP_BUFFER` |
+| top-eco-hold1 | eco_hold/6_final.odb | eco_setup/6_final.odb and its SPEF, eco_hold.tcl, wge_func.sdc, the tile's LEF, Liberty and GDS, `ECO_SETUP_MARGIN`, `ECO_HOLD_TARGET` |
 | top-eco-hold2 | eco_hold2/6_final.odb | eco_hold/6_final.odb and its SPEF, and the same |
 
 A level's flow settings are its config.mk with flow/common/settings.mk and wire_rc.tcl, and a
