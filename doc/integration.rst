@@ -8,6 +8,14 @@ and test enter on the short west edge. The engine contains eight instances of th
 rules are given in the interface specification. These notes give what the cluster must provide
 and what was measured at the engine's boundary.
 
+Release 1.1 (commit b33bc89, run release-1.1, runs/release-1.1.rst) adds hold-buffer rounds
+after routing on both levels and a setup repair on the top, and its hand-off views are the ones
+to integrate. Its timing at the boundary is given under Clocks and Port timing below; the
+figures of the other sections (pins, power grid, IR drop, clock tree, scan) were measured on the
+runs named in each and were not all measured again on release 1.1. The outline and power grid
+did not change, the pin table below was written again from release 1.1's routed top and came out
+the same, and the release's own IR drop, clock tree and scan figures are in the README.
+
 The figures come from the routed top of run top-route-8, which is built on the routed tile of run
 tile-route-4 (both from an empty build at commit ccc46e2), and from the sign-off runs and the
 project's scripts on those two databases. Both levels are signed off (SIGNOFF PASS). Release 1.0
@@ -321,7 +329,8 @@ may switch it between shift and capture cycles. ``test_mode`` must be settled be
 starts. The top's sign-off meets every port
 path in both modes at every corner (run top-route-8, estimate). The worst port path is the
 setup of ``ctrl_rst_n`` to ``axil_rvalid`` at +10.6 ps at SS, and the worst hold of the whole top
-is +0.6 ps at FF. In the same sign-off the port registers on ``clk`` lie within 18.8 ps of their
+is +0.6 ps at FF. In release 1.1 the same path is +17.7 ps at SS after the setup repair's buffer,
+and the worst hold of the top is +5.0 ps at FF (its sign-off, estimate). In the same sign-off the port registers on ``clk`` lie within 18.8 ps of their
 mean arrival at the slow corner, and those on ``ctrl_clk`` within 4.8 ps. Timed flat across both
 levels (``make flat-timing``, run top-route-8), every port path is met, with the same worst
 paths.

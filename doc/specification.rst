@@ -1156,16 +1156,24 @@ Hold margins
 
 The timing repairs of both levels keep a hold margin on top of the 8 ps hold uncertainty, 6 ps
 in the tile and 8 ps in the top. A tile's own paths read the same hold slack alone and inside
-the flat engine. Over the worst 233 hold endpoints of tiles 0, 3 and 7 at the fast corner, none
-was worse in the flat view (run top-route-4), so the tile's margin carries no allowance for the
-hierarchy. It covers the difference between the flow's parasitics and sign-off's, which took
-3.4 ps of the tile's 6 ps. The top lost 4.7 ps of the same 6 ps in run top-route-4, so its margin
-is 8 ps, which left about 3 ps at sign-off in that run. In run top-route-8 the routed top read
--5.7 ps before its threshold ECO and +0.6 ps after it: detailed routing took more than the margin
-on 13 endpoints, and the ECO, which swaps thresholds only, had no slower flavour left for them.
-The margin is therefore not yet kept through routing at the top. A wider margin would add a buffer to most of the
-paths that the repair brings just above it, at the cost of hold-buffer area, which is limited to
-8 % of the cell area.
+the flat engine: over the worst 233 hold endpoints of tiles 0, 3 and 7 at the fast corner, none
+was worse in the flat view (run top-route-4, and again on top-route-8 with ``make hold-offset``),
+so the margin carries no allowance for the hierarchy. What takes it is detailed routing: the tile
+routed its worst hold endpoint at +2.6 ps (tile-route-4), and the top read -5.7 ps before its
+threshold ECO and +0.6 ps after it (top-route-8), since a swap has no slower flavour left for some
+endpoints.
+
+Since release 1.1 the margin is restored after routing on both levels, as stages of ``make
+signoff``: one round of hold buffers on the routed tile, ahead of its views, and two on the
+routed top after its threshold ECO and setup repair, each against 8 ps at the fast corner on the
+extraction of the database that it starts from, with the buffers placed among locked cells and
+only their nets routed again. In release 1.1 the tile keeps +7.9 ps and the top +5.0 ps at
+sign-off: a round judges the nets that it changes on the global-route estimate, which gives short
+nets more capacitance than the extraction (runs/port-paths-2.rst), so part of what it reads as
+restored is not there once routed (the top's second round read +8.0 ps where sign-off reads
++5.0 ps). The stated margins are those of the repairs, 6 ps in the tile's flow and 8 ps in the top's
+and in every hold round, and sign-off keeps what is given above. A wider margin would add a buffer to most of the paths that the repairs bring just
+above it, at the cost of hold-buffer area, which is limited to 8 % of the cell area.
 
 RTL freeze
 ----------

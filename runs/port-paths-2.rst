@@ -121,3 +121,50 @@ What follows
 - The fitted values are not in ``make signoff``: the flow reads them only when an experiment
   gives them. Using them in the repair after global routing changes every stage of the top from
   global routing on, and was tried once on the release 1.1 build (below).
+
+The repair after global routing on the fitted values (top-calib-1)
+-----------------------------------------------------------------
+
+Experiment top-calib-1 took the top of release 1.1's first run at its clock tree
+(``4_cts.odb``, which the layer values do not touch: the clock tree step's estimate uses the
+flow's wire values) and ran global routing with its repairs, detailed routing and the final
+report again with ``LAYER_PARASITICS_FILE=flow/common/wire_rc_calibrated.tcl``, from main at
+commit 8f4ab78 on three threads (23:06 to 00:43, paused for about 30 minutes while the setup repair of
+runs/release-1.1.rst was tried), on the release's tile views and GDS. Both tops were then read
+as above: the estimate of their own ``5_1_grt.odb`` at their own layer values, against the
+extraction of their own routed ``6_final.odb`` (the flow's SPEF, which is sign-off's but for the
+divider).
+
+=======================================  ======================  ======================
+figure                                   release 1.1 (flow's     top-calib-1 (fitted
+                                         layer values)           layer values)
+=======================================  ======================  ======================
+repair after global routing: slew        38 found, 54 buffers    11 found, 15 buffers
+repair after global routing: setup       6 endpoints, -21.2 ps   1 endpoint, +11.0 ps
+                                         left on ``axil_rvalid``
+repair after global routing: hold        841 buffers             924 buffers
+router passes, violations at the end     0                       0
+wire length after detailed routing       354,695 um              354,874 um
+routed, worst setup at SS (extracted)    -12.0 ps, ``axil_rvalid`` -13.5 ps, ``axil_rvalid``
+routed, worst hold at FF (extracted)     -10.3 ps                -5.7 ps
+mean clock arrival, estimate / routed    662.7 / 581.7 ps        635.5 / 580.8 ps
+(``clk``)
+mean clock arrival, estimate / routed    800.7 / 716.6 ps        776.9 / 715.3 ps
+(``ctrl_clk``)
+ports within 5 ps, setup (10 ps)         176 (501) of 939        495 (793) of 939
+setup difference, median (10th, 90th)    +9.4 (+1.3, +21.8)      +2.0 (-8.9, +8.5)
+ports within 5 ps, hold (10 ps)          620 (875) of 939        627 (837) of 939
+hold difference, median (10th, 90th)     +0.5 (-6.5, +6.8)       +2.5 (-2.5, +10.2)
+=======================================  ======================  ======================
+
+On the same placement and clock tree, the fitted values nearly triple the ports whose setup the
+repair reads within 5 ps of the routed extraction, and centre the setup difference; hold
+agreement stays where it was. The clock is still read about 55 ps late. The worst miss is the
+same path in both: ``ctrl_rst_n`` to ``axil_rvalid``, which the fitted estimate read at +11.7 ps
+and the extraction at -13.5 ps, a long wire driven by a ``NOR2x2`` whose slew the estimate
+understates. The fitted values' repair added 83 more hold buffers and fewer slew buffers.
+
+This is one experiment on one placement; the flow keeps its layer values, and port paths after
+global routing still do not agree with sign-off's within a few ps. Within 5 ps for most ports would
+need the estimate's short-net and clock-net classes corrected as well, which
+``estimate_parasitics`` offers no setting for.

@@ -97,4 +97,95 @@ call, and the stage had already removed the top's results from placement on, so 
 tree and routing were made again. ``--record`` writes the run's figures to runs/signoff.csv in
 place of the release 1.0 rows, which the change of databases moved.
 
-RESULTS-PENDING
+The second run started at 00:20:48 and ended at 02:16:43 with exit status 0 (115 minutes):
+
+=====================================  ==============  =========================================
+stage                                  time            result
+=====================================  ==============  =========================================
+tile, all stages                       none            stamps unchanged: nothing redone
+top placement repair to GDS            00:20 to 00:50  router 11,764 ... 36, 13, 13, 0
+                                                       violations, as in the first run
+top threshold ECO                      00:50 to 00:55  the same log as the first run
+top setup repair                       00:55 to 01:04  ``axil_rvalid`` -12.0 ps; 1 buffer, 2
+                                                       nets; router 61, 0 violations
+top hold round 1                       01:04 to 01:14  setup +18.1 ps; 278 endpoints under 8
+                                                       ps, 273 buffers, 544 nets; router 229,
+                                                       35, 32, 0 violations
+top hold round 2                       01:14 to 01:22  setup +17.7 ps; 4 endpoints under 8 ps
+                                                       (worst +4.8 ps), 1 buffer, 2 nets; router
+                                                       0 violations
+tile sign-off (``--record``)           to 01:29        SIGNOFF PASS wge_tile: 27 passed; record
+                                                       written
+top sign-off (``--record``)            to 01:49        SIGNOFF PASS wge: 29 passed; record
+                                                       written
+hand-off views and their checks        01:49 to 01:56  all checks pass; 560 tile edge pairs on
+                                                       the placed and the routed tile, 0 problems
+tile scan chains                       01:56           5,273 of 5,273 flops on 8 chains
+scan shift, reset, cell mix            01:56 to 01:59  SCAN PASS, RESET-X PASS, cell mix pass
+clock tree and flat timing             01:59 to 02:16  pass
+=====================================  ==============  =========================================
+
+Verdicts (``build/signoff/*/report.json``)::
+
+    SIGNOFF PASS wge_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS wge: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``record`` is not applicable in a ``--record`` run: it wrote the figures instead of comparing
+them. RELEASE-VERDICTS
+
+Figures
+-------
+
+==================================  ======================  ======================
+figure                              tile                    top
+==================================  ======================  ======================
+setup slack, worst (SS)             +55.1 ps                +17.7 ps (``axil_rvalid``)
+hold slack, worst (FF)              +7.9 ps                 +5.0 ps (``u_outbuf/gen_beat[5]
+                                                            .gen_word[3].word_data[7]`` scan
+                                                            input)
+cells, routed                       35,283                  43,583 (tiles excluded)
+cell area                           5,051.4 um2             5,922.6 um2
+wire length                         205,656 um              354,927 um
+utilization (``make cell-mix``)     56.8 %                  53.8 % (region)
+SLVT share of cells                 15.3 %                  14.5 %
+hold buffers, share of cell area    2.69 % (1,867)          7.46 % (6,061)
+power at the workload (TT)          18.46 mW                181.7 mW (estimate)
+static IR drop, VSS and VDD         0.39 % and 0.36 %       1.80 % and 1.54 % (estimate)
+DRC                                 no judged marker in 36  no judged marker in 224
+                                    windows                 windows
+mutants caught, all and control     100 % and 100 %         96.7 % and 100 % (29 of 30)
+==================================  ======================  ======================
+
+Against release 1.0 the tile gains 5.3 ps of hold and 2.3 ps of setup for 66 buffers (4.8 um2);
+the top gains 4.4 ps of hold and 7.1 ps of setup for 40.6 um2 of cells, and its hold-buffer share
+rises from 6.92 % to 7.46 %, nearer its 8 % limit.
+
+Flat timing (``make flat-timing``)::
+
+    mode   corner  setup WNS    setup TNS  failing   hold WNS     hold TNS  failing parasitics result
+    func   slow         17.7          0.0        0       13.6          0.0        0 spef       pass
+    func   fast         59.2          0.0        0        5.0          0.0        0 spef       pass
+    shift  slow        795.7          0.0        0       12.4          0.0        0 spef       pass
+    shift  fast        837.2          0.0        0        5.0          0.0        0 spef       pass
+
+The worst endpoints are the top's own: ``axil_rvalid`` for setup in every row, the scan input of
+``u_outbuf/gen_beat[5].gen_word[3].word_data[7]`` for hold at FF, and
+``gen_agen[0].u_agen/current[72]`` (func) and ``u_ctrl/write_data[9]`` (shift) for hold at SS.
+
+Clock tree (``make clock-tree``): mean insertion 599.4 ps on ``clk`` (target 595 ps) and 714.0 ps
+on ``ctrl_clk`` (target 714 ps), skew across the engine 54.4 ps on ``clk`` and 10.3 ps on
+``ctrl_clk``. ``make wire-widths`` on the final top, run after the release: 1,085 shapes on M6 and
+581 on M7, all 32 nm.
+
+What the hold rounds leave
+--------------------------
+
+The tile's round keeps +7.9 ps of its 8 ps target. The top's second round read four endpoints
+under 8 ps, added one buffer and read +8.0 ps after it; sign-off reads +5.0 ps on
+``word_data[7]``'s scan input, on a path (``u_outbuf/res_data[99]`` straight to the scan input)
+that the buffer is not on. A probe session on the first run's round-1 database, with its SPEF,
+read the path at +4.8 ps before the repair and +10.5 ps after it (data arrival 4.4 ps later,
+required time 1.3 ps earlier), although the buffer is not on the path. The repair estimates the
+nets that it changes again from global routes, which give short nets about 1.75 times their
+extracted capacitance (runs/port-paths-2.rst); that is the likely cause, and it was not traced
+further. The rounds aim at 8 ps and keep 5.0 ps on the top.

@@ -40,3 +40,10 @@ top-eco-hold-2,wge,release-1.0 rebuild (3442a11) with make top-eco-hold from mai
 top-eco-hold-3,wge,release-1.0 rebuild (3442a11) with make top-eco-hold from main (d8078fa),second hold-buffer round on top-eco-hold-2; whole sign-off (29 passed; record has no row for the experiment's name),4,43372,5899.4,53.6 (region),+10.6,0,+8.0,,0 router violations; DRC 0 judged in 224 windows,runs/top-eco-hold-2.rst
 tile-eco-hold-1,wge_tile,release-1.0 rebuild (3442a11) with make tile-eco-hold from main,hold-buffer round on the routed tile; whole sign-off (27 passed; record has no row for the experiment's name); flat timing with top-eco-hold-3 passes (hold +8.0 ps at FF),4,35283,5051.4,56.8,+55.1,0,+7.9,,0 router violations; DRC 0 judged in 36 windows,runs/tile-eco-hold-1.rst
 release-main (top --release),wge,2e5944d on the release-1.0 rebuild's databases,--release sign-off with the formats case that carries signed infinities (PASS; mutants 29 of 30),4,43132,5881.9,53.6 (region),+10.6,0,+0.6,0,0 router violations; DRC 0 judged in 224 windows,runs/bench-mutants.rst
+release-1.1 first run (tile),wge_tile,94d6d08 (make signoff THREADS=12 SIGNOFF_FLAGS=--release from an empty build),GDS with a hold round after routing; --release sign-off PASS (28 passed),4,35283,5051.4,56.8,+55.1,0,+7.9,0,0 router violations; DRC 0 judged in 36 windows (13556 stock markers),runs/release-1.1.rst
+release-1.1 first run (top),wge,94d6d08 (the same run),GDS with a threshold ECO and two hold rounds; --release sign-off FAIL on slack (axil_rvalid -12.1 ps at SS) and record,4,,5922.4,,-12.1,,+5.0,0,0 router violations; DRC 0 judged in 224 windows (127857 stock markers),runs/release-1.1.rst
+setup-eco-test,wge,eco_setup.tcl of b33bc89 on a copy of the first run's ECO database (three threads),setup repair on the routed top (one buffer; router 61 then 0 violations),4,,,,+18.1,,,,0 router violations,runs/release-1.1.rst
+port-paths-2,wge,release-1.0 rebuild and release 1.1 with make rc-compare and port_paths.tcl from main (8f4ab78),global-route estimate against the routed extraction net by net; layer values fitted; port paths on fitted values (480 of 939 within 5 ps in setup against 359),4,,,,,,,,,runs/port-paths-2.rst
+top-calib-1,wge,main 8f4ab78 on release 1.1's first-run clock tree with LAYER_PARASITICS_FILE=wire_rc_calibrated.tcl (three threads),global route with its repairs and detailed route on fitted layer values (before the ECO; 495 of 939 ports within 5 ps in setup against 176),4,,,,-13.5,,-5.7,,0 router violations,runs/port-paths-2.rst
+release-1.1 (tile),wge_tile,b33bc89 (second make signoff THREADS=12 SIGNOFF_FLAGS=--record in the first run's build; tile stages not redone),GDS with a hold round after routing; sign-off PASS (27 passed; record written),4,35283,5051.4,56.8,+55.1,0,+7.9,0,0 router violations; DRC 0 judged in 36 windows (13556 stock markers),runs/release-1.1.rst
+release-1.1 (top),wge,b33bc89 (the same run; top redone from its placement repair),GDS with a threshold ECO; setup repair and two hold rounds; sign-off PASS (29 passed; record written); flat timing passes (hold +5.0 ps at FF),4,43583,5922.6,53.8 (region),+17.7,0,+5.0,0,0 router violations; DRC 0 judged in 224 windows (127855 stock markers),runs/release-1.1.rst

@@ -79,3 +79,5 @@ What follows
 - The next step is to make the rounds stages of ``make signoff`` (the tile's ahead of its views,
   the top's after its threshold ECO, a second top round on the first's routed result) and to run
   a release from a clean checkout.
+
+Since release 1.1 the rounds are stages of ``make signoff`` (runs/release-1.1.rst).

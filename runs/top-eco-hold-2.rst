@@ -114,3 +114,5 @@ What follows
   made part of ``make signoff``, the database would be judged under ``wge`` and the record
   written again.
 - Neither round is part of ``make signoff``; the release's figures are those without them.
+
+Since release 1.1 the rounds are stages of ``make signoff`` (runs/release-1.1.rst).

@@ -23,9 +23,11 @@ it stands after runs tile-route-4 and top-route-8. The README keeps the ones sti
      - closed: flat setup +10.6 ps at SS (top-route-8)
    * - The ECO only swaps threshold flavours; adding cells on the routed tile failed twice
        (eco-trial-2).
-     - Unchanged. The ECO also trims clock insertion and speeds up drivers of nets over their
-       slew limit, still by swaps only.
-     - open: it left 13 hold endpoints under its 4 ps margin in top-route-8
+     - Cells are now added after it on the routed databases of both levels: hold-buffer rounds
+       (tile one, top two) and, on the top, a setup repair that buffers the longest wire of a
+       path that the swaps cannot bring above the setup margin; each places its cells with every
+       other cell locked and routes only their nets (runs/release-1.1.rst).
+     - closed in release 1.1: the threshold ECO's leftovers are repaired by the stages after it
    * - The tree step's clock wire estimate was fitted to one routed top (0.6 of M6's resistance).
      - The trunk is estimated at its rule's width; the remaining bias of about 56 ps, seen in
        top-route-5, is trimmed by the ECO against the targets.
@@ -37,7 +39,10 @@ it stands after runs tile-route-4 and top-route-8. The README keeps the ones sti
        ports within 5 ps of sign-off in setup and hold (release-1.0, Port paths), and 359 and 246
        against the routed database before the ECO, so the ECO is not the cause: the global-route
        estimate puts the clock 70 to 80 ps late at SS and long port wires long
-       (runs/port-paths-1.rst): open
+       (runs/port-paths-1.rst). The estimate's layer values were fitted to the extraction
+       (runs/port-paths-2.rst): on the same placement the repair then reads 495 of 939 ports
+       within 5 ps in setup instead of 176, hold unchanged, but short nets and clock nets stay
+       apart by class: open
    * - The IR margin is small: 1.70 % against 2 %.
      - Unchanged.
      - 1.69 % (VSS) and 1.67 % (VDD) in top-route-8, still an estimate
@@ -81,3 +86,16 @@ it stands after runs tile-route-4 and top-route-8. The README keeps the ones sti
      - The formats case gained one signed infinity through every lane of every tile
        (runs/bench-mutants.rst, The release draw).
      - closed: a whole ``--release`` run of the top with the new case caught it (29 of 30)
+   * - The content stamps hashed a SPEF whole, with its ``*DATE`` line, so a route stage that ran
+       again made every stage after it run again though its parasitics were the same (release
+       1.1's second run).
+     - ``scripts/stamp.py`` leaves the SPEF's ``*DATE`` line out (tests/test_stamp.py, which
+       fails on the previous version). A GDS written again may carry a new date in its header as
+       well; that was not checked.
+     - closed for SPEF (commit d7aaf7d); GDS not checked
+   * - A hold round judges the nets that it changes on the global-route estimate, which gives short
+       nets about 1.75 times their extracted capacitance (runs/port-paths-2.rst): in release 1.1
+       the top's second round read +8.0 ps after one buffer, and sign-off reads +5.0 ps on an
+       endpoint that the buffer is not on.
+     - Stated: the rounds aim at 8 ps and keep about 5 ps at sign-off on the top.
+     - open

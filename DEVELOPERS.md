@@ -36,9 +36,9 @@ each run record names the count it used. `build/` may be a link to a folder else
 recorded here kept it under /var/cache), so that a new checkout starts from an empty build or from
 a kept one as wanted.
 
-The current databases (tile-route-4, top-route-8) were built on twelve threads; earlier runs used
-eight for the tile and ten to thirteen for the top, as each record says. The tile came out the
-same on eight and on twelve threads.
+The current databases (release-1.1) were built on twelve threads; earlier runs used eight for the
+tile and ten to thirteen for the top, as each record says. The tile came out the same on eight and
+on twelve threads, and its hold round the same on three and on twelve.
 
 ## Rebuilds
 
