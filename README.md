@@ -28,8 +28,8 @@ after the threshold ECO, a setup repair and two hold-buffer rounds). Its first r
 gave SIGNOFF PASS on the tile with `--release` and SIGNOFF FAIL on the top: setup -12.1 ps on
 `ctrl_rst_n` to `axil_rvalid`, which the threshold ECO could not repair, and the record of the
 figures that the change moved. The setup repair stage was added (b33bc89), and `make signoff
-THREADS=12 SIGNOFF_FLAGS=--record` run again in the same build, which redid the top from its clock
-tree on: SIGNOFF PASS `wge_tile` (27 checks; record written) and SIGNOFF PASS `wge` (29 checks;
+THREADS=12 SIGNOFF_FLAGS=--record` run again in the same build, which redid the top from the end of its
+global placement on: SIGNOFF PASS `wge_tile` (27 checks; record written) and SIGNOFF PASS `wge` (29 checks;
 record written), with signoff/pending empty, and every own check of `make signoff` passing. RELEASE-RUNS
 The RTL is frozen at commit 7189a5a, and the outline is 922.8 x 115.35 um (8:1), with tiles of
 85.86 x 109.35 um. Release 1.0 (commit 3442a11, runs/release-1.0.rst) stays recorded; main has
