@@ -1168,12 +1168,14 @@ signoff``: one round of hold buffers on the routed tile, ahead of its views, and
 routed top after its threshold ECO and setup repair, each against 8 ps at the fast corner on the
 extraction of the database that it starts from, with the buffers placed among locked cells and
 only their nets routed again. In release 1.1 the tile keeps +7.9 ps and the top +5.0 ps at
-sign-off: a round judges the nets that it changes on the global-route estimate, which gives short
-nets more capacitance than the extraction (runs/port-paths-2.rst), so part of what it reads as
-restored is not there once routed (the top's second round read +8.0 ps where sign-off reads
-+5.0 ps). The stated margins are those of the repairs, 6 ps in the tile's flow and 8 ps in the top's
-and in every hold round, and sign-off keeps what is given above. A wider margin would add a buffer to most of the paths that the repairs bring just
-above it, at the cost of hold-buffer area, which is limited to 8 % of the cell area.
+sign-off. The top's second round read +8.0 ps after its one buffer where sign-off reads +5.0 ps,
+on a path that the buffer is not on; the likely cause is that a round judges the nets that it
+changes on the global-route estimate, which gives short nets more capacitance than the extraction
+(runs/port-paths-2.rst). The stated margins are those of the repairs, 6 ps in the tile's flow and
+8 ps in the top's and in every hold round, and sign-off keeps what is given above. A wider margin
+would add a buffer to most of the paths that the repairs bring just above it, at the cost of
+hold-buffer area, which is limited to 8 % of the cell area; the top's share is 7.46 % in release
+1.1.
 
 RTL freeze
 ----------

@@ -131,7 +131,16 @@ Verdicts (``build/signoff/*/report.json``)::
     SIGNOFF PASS wge: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 ``record`` is not applicable in a ``--record`` run: it wrote the figures instead of comparing
-them. RELEASE-VERDICTS
+them. After the run, ``signoff run signoff/NAME.toml --release`` on each level, each with its own
+``--out``, against the figures that it had recorded (the top on three cores from 01:52 to 03:09,
+the tile on ten from 02:17 to 02:31)::
+
+    SIGNOFF PASS wge_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS wge: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The tile's release draw caught 19 of 20 control mutants (95 %; the survivor, ``u_feed.rst_q``
+stuck at 1, is caught by the tile's own bench, as runs/bench-mutants.rst records) and the top's 29
+of 30 (the survivor the merge's ``east_end``, shown equivalent to the RTL).
 
 Figures
 -------

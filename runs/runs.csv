@@ -47,3 +47,4 @@ port-paths-2,wge,release-1.0 rebuild and release 1.1 with make rc-compare and po
 top-calib-1,wge,main 8f4ab78 on release 1.1's first-run clock tree with LAYER_PARASITICS_FILE=wire_rc_calibrated.tcl (three threads),global route with its repairs and detailed route on fitted layer values (before the ECO; 495 of 939 ports within 5 ps in setup against 176),4,,,,-13.5,,-5.7,,0 router violations,runs/port-paths-2.rst
 release-1.1 (tile),wge_tile,b33bc89 (second make signoff THREADS=12 SIGNOFF_FLAGS=--record in the first run's build; tile stages not redone),GDS with a hold round after routing; sign-off PASS (27 passed; record written),4,35283,5051.4,56.8,+55.1,0,+7.9,0,0 router violations; DRC 0 judged in 36 windows (13556 stock markers),runs/release-1.1.rst
 release-1.1 (top),wge,b33bc89 (the same run; top redone from its placement repair),GDS with a threshold ECO; setup repair and two hold rounds; sign-off PASS (29 passed; record written); flat timing passes (hold +5.0 ps at FF),4,43583,5922.6,53.8 (region),+17.7,0,+5.0,0,0 router violations; DRC 0 judged in 224 windows (127855 stock markers),runs/release-1.1.rst
+release-1.1 --release (tile and top),both,b33bc89 databases of release-1.1 after its --record run,--release sign-off of each level (wge_tile PASS 28 passed; wge PASS 30 passed),4,,,,,,,,,runs/release-1.1.rst

@@ -93,9 +93,9 @@ it stands after runs tile-route-4 and top-route-8. The README keeps the ones sti
        fails on the previous version). A GDS written again may carry a new date in its header as
        well; that was not checked.
      - closed for SPEF (commit d7aaf7d); GDS not checked
-   * - A hold round judges the nets that it changes on the global-route estimate, which gives short
-       nets about 1.75 times their extracted capacitance (runs/port-paths-2.rst): in release 1.1
-       the top's second round read +8.0 ps after one buffer, and sign-off reads +5.0 ps on an
-       endpoint that the buffer is not on.
+   * - In release 1.1 the top's second hold round read +8.0 ps after one buffer, and sign-off reads
+       +5.0 ps on an endpoint that the buffer is not on. The likely cause: a round judges the nets
+       that it changes on the global-route estimate, which gives short nets about 1.75 times their
+       extracted capacitance (runs/port-paths-2.rst); not traced further.
      - Stated: the rounds aim at 8 ps and keep about 5 ps at sign-off on the top.
      - open

@@ -30,7 +30,9 @@ gave SIGNOFF PASS on the tile with `--release` and SIGNOFF FAIL on the top: setu
 figures that the change moved. The setup repair stage was added (b33bc89), and `make signoff
 THREADS=12 SIGNOFF_FLAGS=--record` run again in the same build, which redid the top from the end of its
 global placement on: SIGNOFF PASS `wge_tile` (27 checks; record written) and SIGNOFF PASS `wge` (29 checks;
-record written), with signoff/pending empty, and every own check of `make signoff` passing. RELEASE-RUNS
+record written), with signoff/pending empty, and every own check of `make signoff` passing.
+`signoff run --release` on the same databases, after that run and against the recorded figures,
+gave SIGNOFF PASS `wge_tile` (28 checks) and SIGNOFF PASS `wge` (30 checks).
 The RTL is frozen at commit 7189a5a, and the outline is 922.8 x 115.35 um (8:1), with tiles of
 85.86 x 109.35 um. Release 1.0 (commit 3442a11, runs/release-1.0.rst) stays recorded; main has
 moved past release 1.1 only in records, studies and the stamps' reading of SPEF dates (commit
@@ -92,10 +94,10 @@ hold-buffer share under 8 %, and `--release` runs of both levels (runs/release-1
 
 Open:
 
-- The top's second hold round reads +8.0 ps on its own estimate and sign-off +5.0 ps: a round
-  judges the nets that it changes on the global-route estimate, which gives short nets about 1.75
-  times their extracted capacitance (runs/port-paths-2.rst). The rounds restore most of the
-  margin but not all of it on the top.
+- The top's second hold round reads +8.0 ps on its own estimate and sign-off +5.0 ps, on a path
+  that its buffer is not on; the likely cause is that a round judges the nets that it changes on
+  the global-route estimate, which gives short nets about 1.75 times their extracted capacitance
+  (runs/port-paths-2.rst). The rounds restore most of the margin but not all of it on the top.
 - Port paths after global routing do not agree with sign-off's within a few ps. The estimate's
   layer values, fitted to the extraction (`make rc-compare`, runs/port-paths-2.rst), bring the
   ports that the repair reads within 5 ps of the routed extraction in setup from 176 to 495 of
