@@ -875,7 +875,9 @@ width with twice the normal spacing from M4 up, because the width table of M6 an
 32 nm and then 160 nm, and the short jogs that the router draws between vias on a 160 nm rule
 would be too narrow. The last buffer ahead of each tile stands in the channel west of the tile,
 since the tile leaves no vertical track below its clock pin, and the short net from it into the
-tile keeps the default rule. The runs back to the top's tree and the control tap turn at the
+tile keeps the default rule. Both clock roots stand 2 um east of the west edge's port buffers,
+whose pins at 48 nm pitch and locked buffers fill the first 5 um of the strip; the two port nets
+that cross that field to the roots keep the default rule too. The runs back to the top's tree and the control tap turn at the
 trunk's last repeater ahead of its centre node. Delay at the root brings the insertion up to
 595 ps, which no tile-to-tile path sees as skew. ``ctrl_clk`` has a small tree of its own in the
 top region, delayed to 714 ps at its root. The SRAM clock pins hang on an earlier tap of the core

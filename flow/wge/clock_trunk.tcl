@@ -16,10 +16,14 @@ proc output_net {buffer} {
   return [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
 }
 
-# repeaters in front of a load pin at the given places along the strip, in the order the clock passes them
-proc repeaters {pin places} {
+# repeaters in front of a load pin at the given places along a lane of the strip, in the order the
+# clock passes them
+proc repeaters {pin places {y ""}} {
+  if {$y eq ""} {
+    set y $::trunk_y
+  }
   foreach x $places {
-    insert_buffer -load_pins $pin -buffer_cell $::trunk_cell -location [list $x $::trunk_y] \
+    insert_buffer -load_pins $pin -buffer_cell $::trunk_cell -location [list $x $y] \
       -buffer_name clk_trunk -net_name clk_trunk
   }
 }
@@ -40,6 +44,21 @@ foreach row [$block getRows] {
 set strip_rows [lsort -integer -unique $strip_rows]
 set ::trunk_y [ord::dbu_to_microns [lindex $strip_rows [expr {[llength $strip_rows] / 2}]]]
 
+# Four trunks run side by side between the region tap and the turning point: the core clock out to
+# the tiles and back to the region tap, and the control clock out and back. Each takes three tracks a
+# layer at its double spacing; in one row of gcells with the strip's other wires, global routing of
+# runs release-1.2-12 and -14 overflowed beside their repeaters, each trunk net asking more than a
+# gcell's capacity (usage 200 against 15 to 21), and dropped the rule there (GRT-0273): at the roots
+# in one run, 130 um east at the next repeaters in two others. The core clock's way out keeps the
+# middle row, and the three others run four or more rows (over 1 um, two gcells) away from it
+proc lane_y {rows} {
+  return [ord::dbu_to_microns [lindex $::strip_rows [expr {[llength $::strip_rows] / 2 + $rows}]]]
+}
+set ::strip_rows $strip_rows
+set region_y [lane_y -4]
+set control_y [lane_y 4]
+set control_back_y [lane_y 7]
+
 # tile clock pins from west to east; the top's own trees start just west of tile 0's
 set tile_pins {}
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name == wge_tile" *] -filter "name == clk"] {
@@ -48,9 +67,25 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == wge_tile" *] -
 set tile_pins [lmap entry [lsort -real -index 0 $tile_pins] {lindex $entry 1}]
 set region_x [expr {[pin_x [lindex $tile_pins 0]] - 4}]
 
-# core clock root at the pin, and the tap of the top's core tree, which takes every sink but the tiles
-set clock_x [ord::dbu_to_microns [[[$block findBTerm clk] getBBox] xMax]]
-set root [insert_buffer -net clk -buffer_cell $::trunk_cell -location [list [expr {$clock_x + 2}] $::trunk_y] \
+# The two clock roots stand just east of the west edge's port buffers. The edge carries some 130
+# ports at 48 nm pitch in the strip's 5 um, and their buffers, locked beside the pins, fill its first
+# 4.7 um. With the roots 2 um from their pins, among those buffers, global routing of run
+# release-1.2-12 overflowed three gcells beside them (ctrl_clk alone asking 200 tracks against 17 to
+# 20) and dropped the trunk rule on ctrl_clk and clk_root4304 (GRT-0273)
+set west_field 0
+foreach term [$block getBTerms] {
+  if {[[$term getBBox] xMin] == 0} {
+    set buffer [port_buffer_of $term]
+    if {$buffer ne "NULL"} {
+      set west_field [expr {max($west_field, [[$buffer getBBox] xMax])}]
+    }
+  }
+}
+set ::root_x [expr {[ord::dbu_to_microns $west_field] + 2}]
+utl::info FLW 918 "clock roots at x = $::root_x um, 2 um east of the west edge's port buffers"
+
+# core clock root, and the tap of the top's core tree, which takes every sink but the tiles
+set root [insert_buffer -net clk -buffer_cell $::trunk_cell -location [list $::root_x $::trunk_y] \
   -buffer_name clk_root -net_name clk_root]
 set region_loads {}
 foreach pin [get_pins -of_objects [output_net $root] -filter "direction == input"] {
@@ -58,7 +93,7 @@ foreach pin [get_pins -of_objects [output_net $root] -filter "direction == input
     lappend region_loads $pin
   }
 }
-set region [insert_buffer -load_pins $region_loads -buffer_cell $::trunk_cell -location [list $region_x $::trunk_y] \
+set region [insert_buffer -load_pins $region_loads -buffer_cell $::trunk_cell -location [list $region_x $region_y] \
   -buffer_name clk_region -net_name clk_region]
 
 # the last buffer ahead of each tile stands in the channel west of the tile's clock pin, which lies
@@ -108,25 +143,30 @@ for {set step 1} {$step < $steps} {incr step} {
   lappend places [expr {$feed_x - ($feed_x - $region_x) * $step / $steps}]
 }
 if {[llength $places]} {
-  repeaters $region_pin $places
+  repeaters $region_pin $places $region_y
 }
 
 # the control clock runs the same way, out to the same turning point and back to a tap of its own
 # beside the region tap; the crossings between the two clocks then see the same wire on both sides and
-# keep their relation at every corner
-set control_x [ord::dbu_to_microns [[[$block findBTerm ctrl_clk] getBBox] xMax]]
-set control [insert_buffer -net ctrl_clk -buffer_cell $::trunk_cell -location [list $region_x $::trunk_y] \
-  -buffer_name ctrl_clk_tap -net_name ctrl_clk_tap]
+# keep their relation at every corner. It runs on lanes of its own (above), and its buffers stand
+# 3 um east of the core clock's, so that no two clocks' buffers share a column of gcells: at the same
+# places legalisation had stacked each pair on adjacent rows
+set ::control_offset 3.0
+set control [insert_buffer -net ctrl_clk -buffer_cell $::trunk_cell \
+  -location [list [expr {$region_x + $::control_offset}] $control_back_y] -buffer_name ctrl_clk_tap -net_name ctrl_clk_tap]
+set control_pin [get_pins -of_objects $control -filter "direction == input"]
 set places {}
-set steps [expr {int(ceil(($feed_x - $control_x) / $::repeater_spacing))}]
+set steps [expr {int(ceil(($feed_x - $::root_x) / $::repeater_spacing))}]
 for {set step 0} {$step <= $steps} {incr step} {
-  lappend places [expr {$control_x + 2 + ($feed_x - $control_x - 2) * $step / $steps}]
+  lappend places [expr {$::root_x + ($feed_x - $::root_x) * $step / $steps + $::control_offset}]
 }
+repeaters $control_pin $places $control_y
+set places {}
 set steps [expr {int(ceil(($feed_x - $region_x) / $::repeater_spacing))}]
 for {set step 1} {$step < $steps} {incr step} {
-  lappend places [expr {$feed_x - ($feed_x - $region_x) * $step / $steps}]
+  lappend places [expr {$feed_x - ($feed_x - $region_x) * $step / $steps + $::control_offset}]
 }
-repeaters [get_pins -of_objects $control -filter "direction == input"] $places
+repeaters $control_pin $places $control_back_y
 
 # the tree builder leaves alone any net that a buffer from timing repair drives, so the two tap
 # buffers are marked as netlist cells
@@ -144,7 +184,9 @@ set tree_names [join [lmap net $tree_nets {[sta::sta_to_db_net $net] getName}]]
 
 # the trunk's long nets at double spacing from M4 up, at the minimum width. The layers' width table
 # allows 32 nm and then 160 nm on M6 and M7, and the short jogs that the router draws between vias on a
-# wider rule break it. The short nets from the last buffer into each tile keep the default rule
+# wider rule break it. The short nets from the last buffer into each tile keep the default rule, as do
+# the two port nets: they run 7 um from their pins to the roots across the port buffers' field,
+# whose stubs take every M4 track there
 create_ndr -name clock_trunk -spacing {M4:M7 *2}
 set trunk_nets {}
 foreach cell [get_cells {clk_root* clk_trunk* clk_center ctrl_clk_tap* clk_region*}] {
@@ -153,7 +195,7 @@ foreach cell [get_cells {clk_root* clk_trunk* clk_center ctrl_clk_tap* clk_regio
   }
 }
 foreach net [lsort -unique $trunk_nets] {
-  if {$net in $tree_names} {
+  if {$net in $tree_names || [llength [[sta::sta_to_db_net [get_nets $net]] getBTerms]]} {
     continue
   }
   set tile_load 0
