@@ -134,3 +134,23 @@ def test_port_buffers_fail_on_an_unreadable_layout(tmp_path):
     result = run("check_port_buffers.py", broken)
     assert result.returncode == 2
     assert "PORT BUFFERS ERROR" in result.stdout
+
+
+def test_clock_rules_pass_when_every_rule_is_kept():
+    result = run("check_clock_rules.py", CASES / "grt_kept.log")
+    assert result.returncode == 0, result.stdout
+    assert "CLOCK RULES PASS: 1 global-route logs, 0 problems" in result.stdout
+
+
+def test_clock_rules_fail_on_a_dropped_rule():
+    result = run("check_clock_rules.py", CASES / "grt_dropped.log")
+    assert result.returncode == 1
+    assert "the rule of clk_root4304 was dropped to clear overflow (GRT-0273)" in result.stdout
+    assert "the rule of ctrl_clk was dropped to clear overflow (GRT-0273)" in result.stdout
+
+
+def test_clock_rules_fail_on_a_stopped_or_missing_log():
+    result = run("check_clock_rules.py", CASES / "grt_stopped.log", CASES / "grt_absent.log")
+    assert result.returncode == 1
+    assert "did not reach its final congestion report" in result.stdout
+    assert "grt_absent.log: no such log" in result.stdout

@@ -266,7 +266,12 @@ signoff: top-eco-hold
 	signoff run signoff/wge.toml --out build/signoff/wge -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory handoff
 	python3 scripts/check_scan_chains.py wge_tile $(tile_final)/6_final.odb
-	$(MAKE) --no-print-directory scan-shift reset-x cell-mix clock-tree flat-timing port-buffers
+	$(MAKE) --no-print-directory scan-shift reset-x cell-mix clock-tree flat-timing port-buffers clock-rules
+
+# every clock net of the top kept its non-default rule through global routing (no GRT-0273)
+.PHONY: clock-rules
+clock-rules:
+	python3 scripts/check_clock_rules.py build/wge/logs/asap7/wge/base/5_1_grt.log
 
 # every signal port of both final layouts a short stub, its long wire driven by a buffer beside the
 # pin (the rule of flow/common/port_buffers.tcl)

@@ -19,9 +19,10 @@ and the choices behind the two levels. The README has the status and the figures
 | `make top-eco-setup` | setup repair on the top after the threshold ECO: a strong buffer beside the driver of the longest wire on the worst path of each endpoint under `ECO_SETUP_MARGIN`, and beside the driver of each net over its slew limit at SS, placed with every other cell locked and only the changed nets routed again; with nothing to repair it passes the ECO's database on unchanged (variant `eco_setup`; runs/release-1.1.rst) |
 | `make top-eco-hold` | two hold-buffer rounds on the top after its setup repair, the second on the first's routed result (variants `eco_hold` and `eco_hold2`); the second first puts an `ECO_HOLD_BUFFER` ahead of each endpoint that the extraction reads below the target (eco_hold_mend.tcl); `eco_hold2` is the top's final database, which sign-off reads (runs/top-eco-hold-2.rst, runs/release-1.2.rst). A round whose router stops on a pin without an access point (DRT-1231) runs once more with that pin's net routed again |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF (SS, FF) and SDC (func, shift) of both levels, checked, in build/handoff; needs both levels' sign-off runs |
-| `make signoff` | both levels to GDS through their hold rounds, `signoff run` on each (`SIGNOFF_FLAGS=--release` for a release), the hand-off views and the project's own sign-off scripts (scan shift, reset, cell mix, clock tree, flat timing, port buffers) |
+| `make signoff` | both levels to GDS through their hold rounds, `signoff run` on each (`SIGNOFF_FLAGS=--release` for a release), the hand-off views and the project's own sign-off scripts (scan shift, reset, cell mix, clock tree, flat timing, port buffers, clock rules) |
 | `make scan-shift` / `make reset-x` | scan shift through every chain of the routed engine; four-state reset simulation |
 | `make flat-timing` / `make clock-tree` / `make cell-mix` | flat timing, clock insertion and skew across the engine (hand-off netlists with the sign-off runs' parasitics), utilization, SLVT and hold-buffer shares |
+| `make clock-rules` | the top's global routing kept every clock net's non-default rule: no GRT-0273 in its log before the final congestion report (scripts/check_clock_rules.py) |
 | `make port-buffers` | every signal port of both final layouts a stub of at most 10 um, its long wire driven by a buffer beside the pin (scripts/check_port_buffers.py) |
 | `make wire-widths` | every M6 and M7 shape of a clock net in the routed top against the layers' legal widths |
 | `make hold-offset` | hold slack of the tile's endpoints in the flat view against the tile alone, at FF |
