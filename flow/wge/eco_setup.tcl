@@ -77,7 +77,8 @@ utl::info FLW 988 "setup eco before: $slow_slews nets over their slew limit"
 if {[setup_summary before] == 0 && $slow_slews == 0} {
   utl::info FLW 983 "setup eco: nothing to repair"
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
-  return
+  # the flow runs this script at the top level, where return is an error
+  exit
 }
 
 # every instance keeps its place and its cell unless the repair changes it
