@@ -7,8 +7,16 @@ on 12 pins over their slew limit and the top's flow read setup -16.6 ps on ``axi
 10 to 13 carry this session's fixes for the port stubs, for ``axil_rvalid``'s cause and for the
 tile's slews; the tile of run 12 failed sign-off on the electrical check alone (28 to 35 pins of one
 81-load net over the slew limit), its top reached global routing with ``axil_rvalid`` at +68.1 ps,
-and run 13, with the slew fix, is described below as far as it got. Release 1.1 (commit b33bc89,
-runs/release-1.1.rst) stays the signed-off release.
+and run 13, with the slew fix, is described below as far as it got. Run 14 carried run 13 on,
+with the clock trunk's lanes at the top: SIGNOFF PASS on both levels, with flat timing met
+(below). Release 1.1 (commit b33bc89, runs/release-1.1.rst) stays the signed-off release, since
+run 14 was no whole ``make signoff`` and no ``--release`` run.
+
+.. image:: images/release-1.2-14_region.png
+
+The top region of run 14's routed engine (from the flow's final routing view of the second hold
+round); runs/images/release-1.2-14_routing.png is the whole engine and
+runs/images/release-1.2-14_tile_routing.png the tile.
 
 The candidate carries these changes to the flow, each made for a cause found in release 1.1
 (runs/release-1.1.rst, runs/port-paths-2.rst) or in the candidate's own builds:
@@ -60,6 +68,19 @@ The candidate carries these changes to the flow, each made for a cause found in 
 - The setup repair stage runs once more when its router stops on a pin without an access point,
   as the hold rounds do (commit 42e8fd6): run release-1.2-11's tile setup stage stopped so on the
   SE pin of a ``u_drain`` register that it had not touched.
+- The clock roots stand 2 um east of the west edge's port buffers, and the two clock port nets
+  that cross that field keep the default rule; between the region tap and the trunk's turning
+  point the control clock's way out and back and the core clock's way back run on lanes of their
+  own, four and more rows from the core clock's way out, with the control clock's buffers 3 um
+  east of the core clock's (commit caa935c). Run release-1.2-12's global routing had dropped the
+  trunk rule on two clock nets (GRT-0273); see "Run 14" below for what the experiments on that
+  run's placement showed.
+- ``make clock-rules`` (``scripts/check_clock_rules.py``, commit 64a41dd, part of ``make
+  signoff``) fails when the top's global-route log drops a clock net's rule (GRT-0273) or stops
+  before its final congestion report; the unit tests show it failing on run 12's log.
+- The setup repair stage ends its session with ``exit`` when it has nothing to repair (commit
+  f835c3f): the flow runs the script at the top level, where its ``return`` was an error, and
+  run 14's top, the first with nothing to repair, stopped there.
 
 Why the top's hold rounds kept 5 ps of 8
 ----------------------------------------
@@ -303,5 +324,128 @@ the tile's hold round (``make tile-eco-hold``), which had not finished when this
 written at 20:15 UTC; the session ended without its result or the tile's sign-off, so the split is
 not yet signed off.
 
-Verdict: no level of the candidate is signed off; ``runs/signoff.csv`` keeps release 1.1's record.
-The tile's record written by run 12's ``--record`` is not committed, since that run failed.
+Run 14
+------
+
+Run 14 carried run 13's build folder on, in a new session on the same machine, with main at
+commit c94ec09 and then caa935c (the clock trunk's lanes, pulled before the top's route stage):
+``make tile-eco-hold THREADS=8``, the tile's sign-off by hand while make went on, ``make top-place
+THREADS=8`` and ``make top-eco-hold THREADS=8``. The stamps by content left every tile stage up
+to its setup stage as run 13 had built it.
+
+Tile. The hold round read 136 endpoints below 8 ps (worst +3.0 ps) on the setup stage's
+extraction, put in 136 buffers and routed 272 nets again, clean at the first attempt; the flow's
+final report read setup +30.3 ps, hold +5.9 ps and no pin over its slew limit. Sign-off
+(``signoff run signoff/wge_tile.toml --out build/signoff/wge_tile -j 4 --record``)::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        30 of 30 items passed
+    PASS  drc          3 of 3 items passed, 1836 s
+    figures: cell_area_um2=5111.7 wire_length_um=2.0924e+05 power_mw=18.794 setup_slack_ns=0.031772 hold_slack_ns=0.007388
+    SIGNOFF PASS wge_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Its hold of +7.4 ps is still under the round's 8 ps target, by 0.6 ps. The split of ``u_feed``'s bank select is signed off: no pin over the slew limit at any corner.
+
+Clock rule at the top's global routing. Four experiments (trunk-1 to trunk-4) reran run 12's top
+from its placement (``make clean_cts clean_route grt`` in that build, four to six threads, with
+run 12's tile views) with the trunk script changed step by step:
+
+=========  ================================================  =================================
+run        trunk script                                      nets whose rule was dropped
+=========  ================================================  =================================
+run 12     commit 42e8fd6                                    ``clk_root4304``, ``ctrl_clk``
+                                                             (three gcells beside the roots,
+                                                             among the west edge's port buffers)
+trunk-1    roots 2 um east of the port buffers (x 6.5 um),   ``clk_root4304``, ``clk_trunk4328``,
+           port nets on the default rule                     ``clk_trunk4329``
+trunk-2    and the control clock's buffers 3 um east         ``clk_root4304``
+trunk-3    and the lanes (commit caa935c)                    ``clk_root4304``
+trunk-4    and the rule on M1 to M3 at the default spacing   ``clk_root4304``
+           (not committed)
+run 14     commit caa935c, on run 14's own placement         none (``make clock-rules``: every
+                                                             clock net kept its rule)
+=========  ================================================  =================================
+
+In trunk-1 the drops sat at x 132.2 to 133.4 um, where the control clock's second buffer had been
+legalised onto the row above the core clock's first; from trunk-2 on, they sat in the gcells at x
+131.1 to 133.4 um, y 2.28 to 3.42 um around the core clock's first trunk buffer
+(``clk_trunk4307``), which legalisation had put one row above its lane beside
+``clkbuf_4_8_0_u_outbuf/output_clk`` (a ``BUFx24`` of the output buffer's tree) and among
+``u_outbuf``'s result registers. Each report read the trunk net alone at a usage of 200 against a
+capacity of 15 to 21, which is no count of wires: the router asks that much of an edge on which no
+single layer can take the rule. The lanes therefore did not cure run 12's placement: the cause
+there is the trunk buffer's crowded place, which these experiments did not change. Run 14's
+placement put the same buffer two rows below its lane, with no drop. The rule is kept in the
+candidate, but not shown to hold for every placement; ``make clock-rules`` now fails a build whose
+global routing drops it.
+
+Top (on the signed-off tile's views). The tree step balanced the top's core tree to 563 to 589 ps
+(tiles 600 ps, top 570 ps before matching). The repair after global routing read setup +14.7 ps
+and hold +8.0 ps on its estimate, with 965 hold buffers. Detailed routing ended with 0 violations.
+The threshold ECO read setup +34.1 ps at SS and hold -1.1 ps at FF on the routed extraction, moved
+the mean insertion of ``clk`` from 544.2 to 595.1 ps and of ``ctrl_clk`` from 661.4 to 714.4 ps (7
+and 8 swaps) and sped up 2 drivers over the slew limit. The setup stage had nothing to repair and
+stopped on its ``return`` (fixed in commit f835c3f); since that commit changes a file that the
+tile's setup stage reads, ``make`` in this folder would have redone the tile from that stage on,
+so the top's setup stage was run by hand with the fixed script and make's own recipe otherwise,
+and ``make top-eco-hold`` went on from it. The first hold round read 283 endpoints below 8 ps,
+put in 284 buffers and routed 568 nets again, clean.
+
+The second round (with the mend) read 4 endpoints below 8 ps (worst +3.9 ps, on
+``u_ctrl/write_data[7]``), put a buffer ahead of each, and ``repair_timing`` added none; 8 nets
+routed again, clean. The flow's final report: setup +33.2 ps, no hold violation.
+
+Top sign-off (``signoff run signoff/wge.toml --out build/signoff/wge -j 11 --record``, by hand on
+the final database)::
+
+    PASS  slack        36 of 36 items passed
+          func  SS setup +33.2 ps (gen_agen[2].u_agen/u_start_gate/u_icg, from u_sched/open_write[0])
+          func  FF hold  +8.0 ps (u_passacc/u_add/s2_near_mag[21])
+          shift SS setup +2201.4 ps, FF hold +8.0 ps; TT setup +150.4 ps, hold +11.2 ps
+    PASS  electrical, corners, clocks, constrained, sdc, exceptions, routing, lvs, ir, power and the rest
+    PASS  mutants      2 of 2 items passed
+          survivor 0: rtl/wge_merge.sv:55, u_tile6.u_merge.east_end inverted (the known equivalent one)
+          survivor 2: rtl/wge_sched.sv:341, '!walking' stuck at 1, in the logic of u_sched.job_done
+    PASS  drc          3 of 3 items passed, 2225 s (224 of 1116 windows; 128,907 stock markers not judged)
+    figures: cell_area_um2=5888.1 wire_length_um=3.4149e+05 power_mw=184.24 setup_slack_ns=0.033152 hold_slack_ns=0.008016
+    SIGNOFF PASS wge: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``axil_rvalid``, whose miss had kept release 1.1's top at +17.7 ps, no longer sets the top's
+worst setup path. The second survivor is new in this draw and not yet studied: it needs a bench
+case that tells a finished job from one still walking, or a reason that it is equivalent.
+
+The project's own checks on these databases, run by hand since ``make signoff`` was not the
+command that built them:
+
+- ``make port-buffers``: PORT BUFFERS PASS on both levels (tile 1,121 signal ports, top 951, 0
+  problems).
+- ``scripts/check_clock_rules.py`` on the top's global-route log: CLOCK RULES PASS.
+- ``scripts/check_scan_chains.py`` on the tile: 5,273 of 5,273 scan flops on 8 chains, 0 problems.
+- ``make cell-mix``: tile utilization 57.4 %, SLVT 15.0 %, hold buffers 3.82 % of cell area; top
+  region 53.6 %, SLVT 14.6 %, hold buffers 7.27 % (5,868 buffers, 427.8 um2), all within their
+  targets.
+- ``make wire-widths``: 987 M6 and 497 M7 clock shapes, every one at 32 nm, a width of the layers'
+  tables.
+- ``make flat-timing`` with the routed exports (``6_final.v``, which the hand-off copies unchanged)
+  and the two sign-off runs' parasitics, three threads::
+
+      mode   corner  setup WNS  hold WNS  result   worst setup endpoint / worst hold endpoint
+      func   slow         30.5      16.6  pass     u_opret/u_feed_gate/u_icg / u_opret/feed_valid
+      func   fast        126.4       6.1  pass     u_opreq/queued[4] / u_tile0/u_feed/feed_out_data[403]
+      shift  slow        850.5      16.6  pass     axil_rvalid / u_opret/feed_valid
+      shift  fast        904.4       6.1  pass     axil_rvalid / u_tile0/u_feed/feed_out_data[403]
+
+  The worst flat hold lies inside tile 0, 1.3 ps under the tile's own +7.4 ps at sign-off.
+- ``make clock-tree`` (the same inputs): CLOCK TREE PASS. ``clk`` mean insertion 593.4 ps over the
+  engine's 47,689 registers (target 595 ps), skew 51.6 ps; ``ctrl_clk`` mean 714.4 ps (target
+  714 ps), skew 10.5 ps; the SRAM clock pins 512.7 to 541.7 ps.
+
+Not run on these databases for lack of session time: ``make handoff`` (the hand-off views),
+``make scan-shift``, ``make reset-x``, ``make port-paths`` and ``make hold-offset``; ``signoff
+run --release`` was not run on either level.
+
+Verdict: both levels of the candidate sign off on run 14's databases (SIGNOFF PASS ``wge_tile``
+and SIGNOFF PASS ``wge``, each with ``--record``; runs/signoff.csv holds the written figures).
+This is not release 1.2: the databases came from a build carried on over three sessions with one
+stage run by hand, ``--release`` was not run, and the checks listed above as not run are still to
+be run on a whole ``make signoff``.

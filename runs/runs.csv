@@ -63,3 +63,10 @@ release-1.2-10,wge_tile,c6d8dc5 (empty build folder; new machine),stopped by han
 release-1.2-11,wge_tile,5627d05 (build of release-1.2-10 carried on),tile setup stage stopped on DRT-1231 (no retry in that stage yet),4,,,,,,,,,runs/release-1.2.rst
 release-1.2-12 (tile),wge_tile,42e8fd6 (the same build),GDS with setup stage and hold round; sign-off FAIL (electrical: 28 to 35 pins of one 81-load net over the slew limit; 26 passed),4,,5110,,+33.3,,+7.2,,0 router violations,runs/release-1.2.rst
 release-1.2-12 (top),wge,42e8fd6 (the same run),global route (repair's estimate setup +13.0 ps and hold +5.2 ps; GRT-0273 on two clock nets); stopped in detailed routing,4,,,,+13.0,0,+5.2,0,,runs/release-1.2.rst
+release-1.2-13,wge_tile,5dc2404 (run 12's tile stages copied to a second build folder),tile setup stage with the load split (8 buffers; 0 pins over the slew limit); hold round ended with the session,4,,,,+30.7,,,,0 router violations,runs/release-1.2.rst
+trunk-1,wge,caa935c's first form on run 12's placement (four to six threads),clock tree and global route: roots moved; GRT-0273 on three trunk nets,4,,,,,,,0,,runs/release-1.2.rst
+trunk-2,wge,the same and the control clock's buffers 3 um east,clock tree and global route: GRT-0273 on clk_root4304,4,,,,,,,0,,runs/release-1.2.rst
+trunk-3,wge,caa935c (lanes) on run 12's placement,clock tree and global route: GRT-0273 on clk_root4304,4,,,,,,,0,,runs/release-1.2.rst
+trunk-4,wge,caa935c and the rule on M1 to M3 (not committed),clock tree and global route: GRT-0273 on clk_root4304,4,,,,,,,0,,runs/release-1.2.rst
+release-1.2-14 (tile),wge_tile,c94ec09 (run 13's build carried on),hold round and sign-off: SIGNOFF PASS (27 checks),4,36107,5111.7,57.4,+31.8,0,+7.4,,0 router violations,runs/release-1.2.rst
+release-1.2-14 (top),wge,c94ec09 and caa935c (route stages); setup stage by hand with f835c3f,routed with two hold rounds; sign-off PASS (29 checks); flat timing met (setup +30.5 ps; hold +6.1 ps),4,43297,5888.1,53.6,+33.2,0,+8.0,0,0 router violations,runs/release-1.2.rst

@@ -1,27 +1,27 @@
 name,figure,value
 wge,bench_block_cycles,256
-wge,cell_area_um2,5922.57
+wge,cell_area_um2,5888.06
 wge,core_area_um2,105762
 wge,die_area_um2,106445
 wge,excepted_endpoints,0
 wge,exceptions,3
-wge,hold_slack_ns,0.00502
+wge,hold_slack_ns,0.008016
 wge,period_ns,1.111
-wge,power_mw,181.687
-wge,setup_slack_ns,0.017673
+wge,power_mw,184.242
+wge,setup_slack_ns,0.033152
 wge,synth_cells,36093
 wge,timed_endpoints,40393
-wge,wire_length_um,354927
+wge,wire_length_um,341494
 wge_tile,bench_block_cycles,256
-wge_tile,cell_area_um2,5051.39
+wge_tile,cell_area_um2,5111.66
 wge_tile,core_area_um2,8971.8
 wge_tile,die_area_um2,9388.79
 wge_tile,excepted_endpoints,0
 wge_tile,exceptions,1
-wge_tile,hold_slack_ns,0.007945
+wge_tile,hold_slack_ns,0.007388
 wge_tile,period_ns,1.111
-wge_tile,power_mw,18.459
-wge_tile,setup_slack_ns,0.05509
+wge_tile,power_mw,18.7939
+wge_tile,setup_slack_ns,0.031772
 wge_tile,synth_cells,32446
 wge_tile,timed_endpoints,27560
-wge_tile,wire_length_um,205656
+wge_tile,wire_length_um,209245

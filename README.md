@@ -36,17 +36,19 @@ gave SIGNOFF PASS `wge_tile` (28 checks) and SIGNOFF PASS `wge` (30 checks).
 The RTL is frozen at commit 7189a5a, and the outline is 922.8 x 115.35 um (8:1), with tiles of
 85.86 x 109.35 um. Release 1.0 (commit 3442a11, runs/release-1.0.rst) stays recorded.
 
-Main has moved past release 1.1 in its flow, and is **not signed off**: a release 1.2 candidate
-(runs/release-1.2.rst) puts every port's buffer beside its pin on both levels, locks it there
-before the clock tree and keeps its stub from the repairs, places the gates of port-to-port paths
-between their ports' buffers (the cause of `axil_rvalid`'s miss), reads fitted layer values after
-global routing, mends the top's last hold round, retries a round whose router stops on a pin
-without an access point, and repairs slews on both routed levels. Its last builds: run
-release-1.2-12 (commit 42e8fd6) gave SIGNOFF FAIL `wge_tile` on the electrical check alone (28 to
-35 pins of one 81-load net over the 320 ps slew limit), and its top reached global routing, with
-`axil_rvalid` at +68.1 ps, before it was stopped for the session's time; run release-1.2-13
-(commit 5dc2404) carries the fix for that net (Open, below). Every figure in the table below is
-release 1.1's, from commit b33bc89.
+Main has moved past release 1.1 in its flow: a release 1.2 candidate (runs/release-1.2.rst) puts
+every port's buffer beside its pin on both levels, locks it there before the clock tree and keeps
+its stub from the repairs, places the gates of port-to-port paths between their ports' buffers
+(the cause of `axil_rvalid`'s miss), splits long slow nets into groups of at most 12 loads, gives
+the clock trunks lanes of their own in the south strip, reads fitted layer values after global
+routing, mends the top's last hold round and retries a round whose router stops on a pin without
+an access point. Its run release-1.2-14 (commits c94ec09 to f835c3f, stages run by hand as
+runs/release-1.2.rst tells) gave SIGNOFF PASS `wge_tile` (27 checks, record written) and
+SIGNOFF PASS `wge` (29 checks, record written), with flat timing met in both modes at both corners
+(setup +30.5 ps, hold +6.1 ps), clock insertion 593.4 ps and 714.4 ps, engine skew 51.6 ps. It is not a release: the build was not one `make signoff` from an empty folder,
+`--release` was not run, and the hand-off views and some own checks were not run on it (Open,
+below). Every figure in the table below is release 1.1's, from commit b33bc89; run 14's are in
+runs/release-1.2.rst.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
@@ -104,40 +106,27 @@ hold-buffer share under 8 %, and `--release` runs of both levels (runs/release-1
 
 Open:
 
-- Main (commit 5dc2404 and after) has no signed-off build. Run release-1.2-12's tile failed
-  sign-off on the slews of `u_feed`'s bank select (81 loads over 21 x 18 um, 338.7 ps at SS and
-  371.3 ps at FF behind a strong driver: the wire's resistance); commit 5dc2404 gives such a net
-  one buffer for each group of at most 12 loads, and run release-1.2-13's setup stage then
-  counted 0 pins over the limit in the flow's report; its hold round and the tile's sign-off did
-  not finish within the session. `make signoff` on main is to be run again; in runs 11 and 12 the
-  tile's stages took about 2.5 hours with their retries, and the top's reached the end of global routing
-  about an hour after the tile's views.
-- The top's global routing in run release-1.2-12 dropped the clock rule on `clk_root4304` and
-  `ctrl_clk` (GRT-0273) to clear overflow in three gcells beside the `ctrl_clk` pin in the
-  south-west corner, where `ctrl_clk`'s own demand was 200 against a capacity of 17 to 20; not
-  traced further.
-- `axil_rvalid`: its cause (the path's inverter and NOR gate placed with their flop in `u_ctrl`,
-  90 um from the pins) is treated by the port-to-port rule, and the path read +68.1 ps on run
-  release-1.2-12's globally routed top, where run release-1.2-8 read -14.2 ps after its threshold
-  ECO; the top has no routed build with the rule.
-- The top's second hold round of release 1.1 read +8.0 ps on its own estimate and sign-off
-  +5.0 ps: `repair_timing` times every net on its estimate once it starts, not only the nets that
-  it changes (two probe sessions, runs/release-1.2.rst). The candidate's mend (a buffer ahead of
-  each endpoint that the extraction reads below 8 ps) gave +8.0 ps on that round's input in
-  experiment mend-1; it has no sign-off run yet. The tile of run release-1.2-12 signed off hold at
-  +7.2 ps, under its round's 8 ps target.
-- Port paths after global routing do not agree with sign-off's within a few ps. The estimate's
-  layer values, fitted to the extraction (`make rc-compare`, runs/port-paths-2.rst), bring the
-  ports that the repair reads within 5 ps of the routed extraction in setup from 176 to 495 of
-  939 on release 1.1's placement (experiment top-calib-1, outside `make signoff`), hold staying at
-  about 620; short nets and clock nets stay apart by class, which `estimate_parasitics` has no
-  setting for, and the clock is still read about 55 ps late. The candidate's flow reads the
-  fitted values in both levels' repairs after global routing; `make port-paths` was not run on a
-  candidate build.
-- In release 1.1's tile, 254 port nets longer than 10 um have no buffer beside their pin (the
-  `feed_out_data` pins of the east edge, up to about 80 um); `make port-buffers` fails on it. The
-  candidate's tile of run release-1.2-12 passes the same script (1,121 signal ports, 0 problems),
-  and its top had no port net with a cell beyond 5 um at global routing; neither is signed off.
+- Main has no release after 1.1. Run release-1.2-14's databases (see Status) are the candidate's;
+  a release is `make signoff THREADS=12 SIGNOFF_FLAGS=--release` in a fresh clone, which takes
+  about five hours and has not been run on main. The top's setup stage of run 14 was run by hand
+  with the fix of commit f835c3f (it had stopped on a `return` with nothing to repair), since
+  `make` would have redone the tile from its setup stage after that change.
+- The clock rule at the top's global routing: run 14 kept every clock net's rule, and `make
+  clock-rules` now fails a build that drops one. On run 12's placement, though, the core clock's
+  first trunk net lost its rule (GRT-0273) in all four experiments with the new trunk layout,
+  beside a trunk buffer that legalisation had put among `u_outbuf`'s result registers and a
+  `BUFx24` of their tree; that crowding is not treated, so the rule is not shown to hold for every
+  placement.
+- The tile's hold round ends below its 8 ps target: sign-off read +7.4 ps in run 14 (+7.2 ps in
+  run 12). The top's second round, with the mend, signed off at +8.0 ps.
+- A second surviving mutant in the top's draw of run 14: `rtl/wge_sched.sv:341`, `!walking` stuck
+  at 1 in the logic of `u_sched.job_done`. It has no better test yet and is not shown equivalent.
+- Not run on run 14's databases: the hand-off views (`make handoff`), `make scan-shift`, `make
+  reset-x`, `make hold-offset` and `make port-paths`. Port paths after global routing are not
+  shown to agree with sign-off's within a few ps: the fitted layer values brought 176 to 495 of
+  939 ports within 5 ps in setup on release 1.1's placement (experiment top-calib-1,
+  runs/port-paths-2.rst), short and clock nets stay apart by class, and the clock is read about
+  55 ps late at global routing.
 - The top's power (181.7 mW) and IR drop are estimates: the SRAM has a typical timing view only,
   its power comes from its model and the limits, and each tile counts as its abstract with its
   own run's power.
