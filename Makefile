@@ -141,4 +141,5 @@ pin-table:
 -include flow/wge/wge.mk
 -include flow/wge/handoff.mk
 include tb/sim.mk
+include formal/formal.mk
 include scripts/sta.mk

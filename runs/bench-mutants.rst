@@ -41,7 +41,8 @@ Two survivors remain in the second run, and both are equivalent to the RTL:
   by a block load, which requires ``!walking``, and the load that sets it has ``next_final``
   true, so no walk starts then. No later load happens, and the only other walk start,
   ``setup_finished``, clears ``exhausted``. ``walking`` is therefore 0 whenever ``exhausted``
-  is 1. An assertion of that implication held in all eleven runs.
+  is 1. An assertion of that implication held in all eleven runs, and it is now proven for
+  every input sequence (The sched proof, below).
 - ``rtl/wge_merge.sv:55``, ``east_end`` inverted in ``take_last`` in ``u_tile6``. Whenever
   ``in_valid`` is high, ``in_last`` equals ``own_last``, because every block has exactly
   4 x LANES words (the ``last_word_in_place`` assertion). With ``in_valid`` low the tag only
@@ -72,3 +73,37 @@ A whole ``signoff run signoff/wge.toml --release`` from main at commit 2e5944d, 
 databases (the rebuild) with the new case files, drew the same mutants and gave SIGNOFF PASS (30
 checks, 17.5 minutes at -j 14): 29 of 30 (96.7 %) and 20 of 20 control mutants caught, mutant 32
 by ``test=formats``; the one survivor is the merge mutant shown equivalent above.
+
+The sched proof
+---------------
+
+Run release-1.2-14's draw of the top left the sched mutant again (runs/release-1.2.rst). No
+bench case can catch it, because it is equivalent to the RTL, and ``make sched-proof`` now
+proves that with SymbiYosys. It binds two assertions into ``wge_sched``
+(formal/wge_sched_checks.sv), both judged from the first reset on:
+
+- ``no_walk_when_exhausted``: ``walking`` and ``walk_clear`` are 0 whenever ``exhausted`` is 1.
+- ``no_walk_at_job_done``: ``walking`` is 0 in every cycle in which the other terms of
+  ``job_done`` all hold, which is the only case in which the mutant differs.
+
+Every input of sched is free, resets included, and the two clock gate cells are cut out, so
+the job copy and the block registers may change at any time. The first assertion implies the
+second and holds by induction over one core cycle: a load needs ``!walking``, ``!walk_clear``
+and ``!exhausted``, the load that sets ``exhausted`` has ``next_final`` true and starts no walk,
+and ``setup_finished``, the only other walk start, clears ``exhausted``.
+
+=========================  ==================================================  =======
+command                    result                                              time
+=========================  ==================================================  =======
+make sched-proof           PASS: base case 20 steps (10 core cycles),          4.5 s
+                           induction successful over 2 steps
+make sched-proof-broken    FAIL as wanted: ``no_walk_when_exhausted`` at step  41-52 s
+                           103, core cycle 52 (abc bmc3)
+=========================  ==================================================  =======
+
+The broken run reads a copy of wge_sched.sv in which ``load_ready`` no longer waits for
+``walking``. Its trace runs the shortest setup, 48 core cycles, loads a job's only block in the
+first cycle of the slice start walk and sets ``exhausted`` while ``walking`` is 1. The proof task
+on the same copy ends with its induction failed (UNKNOWN, rc 4). Sign-off's mutant check reads
+neither run, so the mutant stays a survivor in its count (28 of 30, within the bar of 26).
+

@@ -1,0 +1,8 @@
+(* blackbox *)
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+endmodule

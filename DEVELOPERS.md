@@ -21,6 +21,7 @@ and the choices behind the two levels. The README has the status and the figures
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF (SS, FF) and SDC (func, shift) of both levels, checked, in build/handoff; needs both levels' sign-off runs |
 | `make signoff` | both levels to GDS through their hold rounds, `signoff run` on each (`SIGNOFF_FLAGS=--release` for a release), the hand-off views and the project's own sign-off scripts (scan shift, reset, cell mix, clock tree, flat timing, port buffers, clock rules) |
 | `make scan-shift` / `make reset-x` | scan shift through every chain of the routed engine; four-state reset simulation |
+| `make sched-proof` / `make sched-proof-broken` | unbounded proof (SymbiYosys, k-induction) on `wge_sched` that `walking` and `walk_clear` are 0 whenever `exhausted` is 1, so the `!walking` term of `job_done` changes no output; then the same checks on a copy whose block loads do not wait for the slice start walk, which passes only when they fail with a trace (runs/bench-mutants.rst) |
 | `make flat-timing` / `make clock-tree` / `make cell-mix` | flat timing, clock insertion and skew across the engine (hand-off netlists with the sign-off runs' parasitics), utilization, SLVT and hold-buffer shares |
 | `make clock-rules` | the top's global routing kept every clock net's non-default rule: no GRT-0273 in its log before the final congestion report (scripts/check_clock_rules.py) |
 | `make port-buffers` | every signal port of both final layouts a stub of at most 10 um, its long wire driven by a buffer beside the pin (scripts/check_port_buffers.py) |
@@ -84,6 +85,7 @@ build made before the stamps from the same sources.
 |---|---|
 | rtl/ | SystemVerilog of both levels, one module per file |
 | tb/ | self-checking top-level testbench, operand-buffer model, result sink, scan shift and reset benches |
+| formal/ | SymbiYosys proofs on the RTL and the checkers that they bind into it |
 | model/ | bit-exact reference model and the case generator |
 | tests/ | unit tests, generated bench cases (tests/cases) |
 | constraints/ | SDC by level and mode (`func`, `shift`, and the flow's own `flow`) |

@@ -119,8 +119,6 @@ Open:
   placement.
 - The tile's hold round ends below its 8 ps target: sign-off read +7.4 ps in run 14 (+7.2 ps in
   run 12). The top's second round, with the mend, signed off at +8.0 ps.
-- A second surviving mutant in the top's draw of run 14: `rtl/wge_sched.sv:341`, `!walking` stuck
-  at 1 in the logic of `u_sched.job_done`. It has no better test yet and is not shown equivalent.
 - Not run on run 14's databases: the hand-off views (`make handoff`), `make scan-shift`, `make
   reset-x`, `make hold-offset` and `make port-paths`. Port paths after global routing are not
   shown to agree with sign-off's within a few ps: the fitted layer values brought 176 to 495 of
@@ -130,8 +128,10 @@ Open:
 - The top's power (181.7 mW) and IR drop are estimates: the SRAM has a typical timing view only,
   its power comes from its model and the limits, and each tile counts as its abstract with its
   own run's power.
-- The bench runs at LANES = 4 only. The top's mutant draw leaves one survivor, shown equivalent
-  to the RTL (runs/bench-mutants.rst).
+- The bench runs at LANES = 4 only. The top's draw of run 14 leaves two survivors, and both are
+  equivalent to the RTL: the merge's `east_end` in `u_tile6`, and `!walking` stuck at 1 in
+  `u_sched.job_done`, which `make sched-proof` shows redundant by an unbounded proof on
+  `wge_sched` (runs/bench-mutants.rst).
 - The content stamps were not checked for dates inside GDS files.
 
 runs/weaknesses.rst keeps the longer list of earlier weaknesses and how each was treated.
@@ -140,7 +140,7 @@ runs/weaknesses.rst keeps the longer list of earlier weaknesses and how each was
 
 The project needs the `signoff` command, OpenROAD-flow-scripts with the ASAP7 platform
 (`FLOW_HOME`), OpenROAD, Yosys with its built-in slang front end, Verilator, Python 3 with pytest,
-Icarus Verilog, OpenSTA (`sta`), KLayout and GNU make.
+Icarus Verilog, SymbiYosys with Yices, OpenSTA (`sta`), KLayout and GNU make.
 
     bash .ci/run                 # the test command: unit tests, bench cases, the bench with coverage
                                  # and mutants, the tile through placement, early sign-off of both levels
