@@ -878,11 +878,14 @@ since the tile leaves no vertical track below its clock pin, and the short net f
 tile keeps the default rule. Both clock roots stand 2 um east of the west edge's port buffers,
 whose pins at 48 nm pitch and locked buffers fill the first 5 um of the strip; the two port nets
 that cross that field to the roots keep the default rule too. Between the region tap and the
-trunk's turning point four trunks run side by side (each clock out and back); the core clock's way
-out keeps the strip's middle row and the other three have lanes four and more rows away, with the
-control clock's buffers 3 um east of the core clock's, so that no gcell row carries more than one
-double-spaced trunk beside its repeaters. The runs back to the top's tree and the control tap turn at the
-trunk's last repeater ahead of its centre node. Delay at the root brings the insertion up to
+trunk's turning point four trunks run side by side (each clock out and back) on lanes four and more
+rows apart, with the control clock's buffers 3 um east of the core clock's, so that no gcell row
+carries more than one double-spaced trunk beside its repeaters. No lane lies under the M6 power
+straps that cross the strip (2.83 to 3.50 um), and every trunk buffer stands at least 0.1 um clear
+of the M7 straps and is locked once legalised. Where a repeater sat under both, global routing
+found no layer that could take the trunk's rule to its pins and dropped the rule on that net.
+The runs back to the top's tree and the control tap turn at the trunk's last repeater ahead of its
+centre node. Delay at the root brings the insertion up to
 595 ps, which no tile-to-tile path sees as skew. ``ctrl_clk`` has a small tree of its own in the
 top region, delayed to 714 ps at its root. The SRAM clock pins hang on an earlier tap of the core
 tree, about 60 ps ahead of their registers (derived below).

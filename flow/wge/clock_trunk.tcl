@@ -34,28 +34,53 @@ foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == 
   disconnect_pin clk $pin
 }
 
-# trunk buffers in the middle row of the south strip
+# the strip's rows, and the power straps that cross it
 set strip_rows {}
 foreach row [$block getRows] {
   if {[[$row getBBox] yMax] <= round($::env(STRIP_HEIGHT) * $dbu)} {
     lappend strip_rows [[$row getBBox] yMin]
   }
 }
-set strip_rows [lsort -integer -unique $strip_rows]
-set ::trunk_y [ord::dbu_to_microns [lindex $strip_rows [expr {[llength $strip_rows] / 2}]]]
+set ::strip_rows [lsort -integer -unique $strip_rows]
+set ::row_height [expr {[lindex $::strip_rows 1] - [lindex $::strip_rows 0]}]
+
+proc strap_boxes {layer} {
+  set boxes {}
+  foreach name {VDD VSS} {
+    foreach wire [[[ord::get_db_block] findNet $name] getSWires] {
+      foreach box [$wire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq $layer} {
+          lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  return $boxes
+}
+set ::m6_straps [strap_boxes M6]
+set ::m7_straps [strap_boxes M7]
 
 # Four trunks run side by side between the region tap and the turning point: the core clock out to
 # the tiles and back to the region tap, and the control clock out and back. Each takes three tracks a
-# layer at its double spacing; in one row of gcells with the strip's other wires, global routing of
-# runs release-1.2-12 and -14 overflowed beside their repeaters, each trunk net asking more than a
-# gcell's capacity (usage 200 against 15 to 21), and dropped the rule there (GRT-0273): at the roots
-# in one run, 130 um east at the next repeaters in two others. The core clock's way out keeps the
-# middle row, and the three others run four or more rows (over 1 um, two gcells) away from it
+# layer at its double spacing, and the lanes keep them four or more rows (over 1 um, two gcells)
+# apart. Global routing dropped the trunk rule (GRT-0273) on the core clock's first trunk net in
+# run release-1.2-12 and in five experiments on its placement, each time at its first repeater, which
+# legalisation had put one row above the strip's middle row: there the M6 straps (VSS and VDD, 2.83
+# to 3.50 um) cross the M7 straps of x = 132.8 to 134.3 um, and the net asked more than the gcell
+# could give on any layer (usage 200 against 15 to 21), with no cell within 1 um of the buffer in
+# the last one. The core clock's way out therefore runs two rows below the middle row, clear of the
+# M6 straps, and the trunk buffers are kept off the M7 straps (below).
 proc lane_y {rows} {
-  return [ord::dbu_to_microns [lindex $::strip_rows [expr {[llength $::strip_rows] / 2 + $rows}]]]
+  set y [lindex $::strip_rows [expr {[llength $::strip_rows] / 2 + $rows}]]
+  foreach box $::m6_straps {
+    if {[lindex $box 1] < $y + $::row_height && [lindex $box 3] > $y} {
+      utl::error FLW 928 "trunk lane at [ord::dbu_to_microns $y] um lies under an M6 strap"
+    }
+  }
+  return [ord::dbu_to_microns $y]
 }
-set ::strip_rows $strip_rows
-set region_y [lane_y -4]
+set ::trunk_y [lane_y -2]
+set region_y [lane_y -6]
 set control_y [lane_y 4]
 set control_back_y [lane_y 7]
 
@@ -209,6 +234,47 @@ foreach net [lsort -unique $trunk_nets] {
   }
   assign_ndr -ndr clock_trunk -net $net
 }
+
+# Each trunk buffer stands clear of the M7 straps, by 0.1 um, so that the trunk can reach its pins
+# on M5 and M7 as well; it is moved east past a strap that it would overlap, then legalised and
+# locked, so that no later legalisation moves it back
+proc lock_trunk_buffers {names} {
+  set block [ord::get_db_block]
+  set margin [expr {round(0.1 * [$block getDbUnitsPerMicron])}]
+  set buffers [lmap name $names {$block findInst $name}]
+  foreach inst $buffers {
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    for {set moved 1} {$moved} {} {
+      set moved 0
+      foreach box $::m7_straps {
+        lassign $box sx0 sy0 sx1 sy1
+        if {$sy0 < $y + $::row_height && $sy1 > $y && $sx0 < $x + $width + $margin && $sx1 > $x - $margin} {
+          set x [expr {$sx1 + $margin}]
+          set moved 1
+        }
+      }
+    }
+    $inst setLocation $x $y
+  }
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+  set under {}
+  foreach inst $buffers {
+    $inst setPlacementStatus LOCKED
+    set cell [$inst getBBox]
+    foreach box [concat $::m6_straps $::m7_straps] {
+      lassign $box sx0 sy0 sx1 sy1
+      if {$sx0 < [$cell xMax] && $sx1 > [$cell xMin] && $sy0 < [$cell yMax] && $sy1 > [$cell yMin]} {
+        lappend under [$inst getName]
+        break
+      }
+    }
+  }
+  utl::info FLW 926 "trunk buffers locked: [llength $buffers], under an M6 or M7 strap: [llength $under] $under"
+}
+lock_trunk_buffers [lmap cell [get_cells {clk_root* clk_trunk* clk_center ctrl_clk_tap* clk_region*}] {get_full_name $cell}]
 
 # the tree builder's own rule stays off. Its double spacing on the sixteen word-clock roots of the
 # output buffer, which share an area of about 35 by 20 um, overflowed global routing there in run
