@@ -449,3 +449,66 @@ and SIGNOFF PASS ``wge``, each with ``--record``; runs/signoff.csv holds the wri
 This is not release 1.2: the databases came from a build carried on over three sessions with one
 stage run by hand, ``--release`` was not run, and the checks listed above as not run are still to
 be run on a whole ``make signoff``.
+
+Run 14's remaining checks
+-------------------------
+
+On 2026-12-23 the checks that run 14 had left out were run in its build folder (main at commit
+caa935c there, which these targets read as at ff2fded), two threads each, while run 15 began:
+
+- ``make port-paths`` (the global routes of ``5_1_grt.odb`` against the final database with
+  sign-off's SS and FF extraction): setup within 5 ps for 278 of 939 ports, hold for 559; the
+  worst setup port is ``rst_n`` in both readings (+29.0 ps on the estimate, +39.6 ps routed), the
+  largest setup differences are 30 to 37 ps (``opret_data[58]``, ``axil_wstrb[1]``,
+  ``scan_out[3]``). The final database carries the threshold ECO, which moved ``clk`` by 51 ps, so
+  this reading mixes the estimate's error with the ECO's change; item 5 of the closure stays open
+  with what runs/port-paths-2.rst found.
+- ``make hold-offset``: hold slack of each tile's own paths inside the flat engine minus the tile
+  alone, at the fast corner in ``func``: worst -0.00 ps over 273, 272 and 272 endpoints of
+  ``u_tile0``, ``u_tile3`` and ``u_tile7``. The flat view's worst hold (+6.1 ps,
+  ``u_tile0/u_feed/feed_out_data[403]``) is a path from the top into the tile, not one of these.
+- ``make reset-x``: RESET-X PASS (355 core cycles, no control output unknown after either reset).
+- ``make scan-shift``: SCAN PASS, 48,078 flops on six chains shifted through the final netlists
+  (12,663 cycles; built in 567 s).
+
+The hand-off views (``make handoff``) were not written in that folder, since its target depends
+on stages whose stamps a by-hand stage of run 14 had left out of step; run 15 writes them.
+
+The trunk under the straps (trunk-5 to trunk-7)
+-----------------------------------------------
+
+The first trunk net of run 12's placement (``clk_root4304``, from the core clock's root to its
+first repeater ``clk_trunk4307``) had lost its rule in run 12 and in trunk-1 to trunk-4, always
+in the gcells at x 131.7 to 133.4 um, y 2.3 to 3.4 um around that repeater, and always as the only
+overflow of the design. Three more runs on the same placement (clock tree and global routing,
+three threads, in run 12's build with run 12's tile views):
+
+=========  ==================================================  ===============================
+run        trunk script                                        result
+=========  ==================================================  ===============================
+trunk-5    every trunk buffer fixed at a site on its lane and  stopped in the clock tree step:
+           placement blockages 1 um either side and two rows   DPL-0033, six trunk buffers and
+           above and below                                     three end caps not in rows
+trunk-6    the buffers legalised first and locked there, the   ``clk_root4304`` dropped, at the
+           blockages cut round fixed cells (taps, end caps)    same gcells; no cell within 1 um
+                                                               of ``clk_trunk4307``
+trunk-7    commit 6f9541c: the core clock's lane two rows      no rule dropped, no overflow;
+           down, clear of the M6 straps, and every trunk       global routing 47 s (4 min 43 s
+           buffer 0.1 um clear of the M7 straps, then locked   in trunk-3)
+=========  ==================================================  ===============================
+
+Trunk-6 cleared the repeater's neighbourhood (every cell within 1 um and two rows of each trunk
+buffer moved out) and the drop stayed where it was, so crowding by other cells was not the cause.
+The power grid was: the repeater stood at x 133.06 um, y 2.97 um, where the M6 straps (VSS 2.826
+to 3.114 um, VDD 3.210 to 3.498 um, along the whole strip) cross the M7 straps (VSS 132.828 to
+133.372 um, VDD 133.788 to 134.332 um). The reading here is that under both straps no
+layer of the rule could take the double-spaced net on its way down to the buffer's pins; the usage
+of 200 against a capacity of 15 to 21 fits it, being no count of wires. The strip's middle row, which the core clock's way out had
+kept, lies under the M6 straps, so every repeater that legalisation put on it or one row up was
+at risk wherever it also met an M7 strap. Run 14's repeater had been put two rows down and so
+kept its rule. In trunk-7 no trunk buffer lies under an M6 or M7 strap (FLW-0926: 0 of 29);
+``scripts/check_clock_rules.py`` on its log: CLOCK RULES PASS. Its repair after global routing
+read setup +11.7 ps and hold +6.0 ps on the estimate (run 12: +13.0 ps and +5.2 ps), with 1,197
+hold buffers.
+
+The keep-outs of trunk-5 and trunk-6 were not kept in the flow.

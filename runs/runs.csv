@@ -70,3 +70,6 @@ trunk-3,wge,caa935c (lanes) on run 12's placement,clock tree and global route: G
 trunk-4,wge,caa935c and the rule on M1 to M3 (not committed),clock tree and global route: GRT-0273 on clk_root4304,4,,,,,,,0,,runs/release-1.2.rst
 release-1.2-14 (tile),wge_tile,c94ec09 (run 13's build carried on),hold round and sign-off: SIGNOFF PASS (27 checks),4,36107,5111.7,57.4,+31.8,0,+7.4,,0 router violations,runs/release-1.2.rst
 release-1.2-14 (top),wge,c94ec09 and caa935c (route stages); setup stage by hand with f835c3f,routed with two hold rounds; sign-off PASS (29 checks); flat timing met (setup +30.5 ps; hold +6.1 ps),4,43297,5888.1,53.6,+33.2,0,+8.0,0,0 router violations,runs/release-1.2.rst
+trunk-5,wge,keep-outs at fixed sites on run 12's placement (not committed),clock tree: stopped on DPL-0033 (trunk buffers and end caps not in rows),4,,,,,,,,,runs/release-1.2.rst
+trunk-6,wge,keep-outs round legalised trunk buffers on run 12's placement (not committed),clock tree and global route: GRT-0273 on clk_root4304 with no cell within 1 um of its repeater,4,,,,,,,0,,runs/release-1.2.rst
+trunk-7,wge,6f9541c on run 12's placement,clock tree and global route: no rule dropped; repair's estimate setup +11.7 ps and hold +6.0 ps,4,,,,+11.7,0,+6.0,0,,runs/release-1.2.rst
