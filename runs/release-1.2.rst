@@ -512,3 +512,125 @@ read setup +11.7 ps and hold +6.0 ps on the estimate (run 12: +13.0 ps and +5.2 
 hold buffers.
 
 The keep-outs of trunk-5 and trunk-6 were not kept in the flow.
+
+Run 15
+------
+
+Run 15 is the whole build from an empty folder, in a fresh clone of main beside the
+project's checkout (``build`` a link to a new folder under /var/cache), twelve threads throughout:
+``make top-place THREADS=12`` at commit ff2fded from 03:06, then, with main pulled to commit
+6f9541c (the trunk under the straps, above) before the top's clock tree step began,
+``make top-eco-hold THREADS=12`` from 05:48. The steps of ``make signoff`` that follow were run as
+separate commands, so that the tile's sign-off (three cores) could run beside the top's layout:
+the same ``signoff run`` lines with ``--record``, then the project's own checks.
+
+Tile. Every stage of the tile gave the same files as run 14 to the last byte (its routed netlist
+and DEF after the hold round, and its abstract and slow view, compared by SHA-1), although run 14
+had run the setup stage on six threads and the hold round on eight: 136 hold buffers and 272 nets
+routed again, as in run 14. Sign-off (``signoff run signoff/wge_tile.toml --out
+build/signoff/wge_tile -j 3 --record``, 05:37 to 06:17)::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        30 of 30 items passed
+    PASS  drc          3 of 3 items passed, 2408 s (36 of 99 windows; 14,036 stock markers not judged)
+    PASS  mutants      2 of 2 items passed
+    figures: cell_area_um2=5111.7 wire_length_um=2.0924e+05 power_mw=18.794 setup_slack_ns=0.031772 hold_slack_ns=0.007388
+    SIGNOFF PASS wge_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The record left runs/signoff.csv unchanged.
+
+Top. Synthesis, floorplan and placement also matched run 14's files (the placed database by
+SHA-1), so the top differs from run 14 from the clock tree on, by the new trunk and the thread
+count. The trunk step locked its 29 buffers, none under an M6 or M7 strap. Global routing ended
+after four extra iterations with no overflow and no rule dropped (48 s). The repair after global
+routing read setup +26.1 ps and hold +3.4 ps on its estimate (run 14: +14.7 ps and +8.0 ps); its
+port report::
+
+    inputs   max  slow      26.1  rst_n -> u_opret/u_feed_gate/u_icg/ENA
+    inputs   min  fast       3.4  opret_data[66] -> u_opret/feed_data[66]$_SDFF_PN0_/D
+    outputs  max  slow     129.8  u_tile0/scan_back_out[3] -> scan_out[3]
+    outputs  min  fast      38.3  ctrl_rst_n -> axil_arready
+
+Detailed routing ended with 0 violations, and the routed top read setup +37.2 ps. The threshold
+ECO moved the mean insertion of ``clk`` from 538.3 to 599.8 ps and of ``ctrl_clk`` from 664.8 to
+716.1 ps (8 and 7 swaps, 108 in all), and left setup +30.0 ps at SS and hold -2.0 ps at FF, with
+two nets over their slew limit; the setup stage put a buffer beside each of their drivers and
+routed 4 nets again.
+The first hold round read 336 endpoints below 8 ps (worst -2.4 ps), put in 337 buffers and routed
+672 nets again; the second, with the mend, read 4 (worst +3.7 ps, ``u_ctrl/write_data[12]``), put
+a buffer ahead of each and routed 8 nets again, clean. The flow's final report read setup +27.7 ps
+and, at the fast corner, hold +2.2 ps on ``u_ctrl/job[247]`` to ``u_sched/job[247]`` (a crossing
+from ``ctrl_clk``, with 15 ps of uncertainty); that report reads the SPEF once for both corners,
+and sign-off, one corner at a time, is the reading that counts (below).
+
+Port paths after global routing, this time against sign-off's extraction of the routed top before
+the ECO (``signoff run`` with ``--only parasitics`` on ``base/6_final.odb`` from a configuration
+outside the repository that differs from signoff/wge.toml in the database and GDS paths only, 419
+s; then ``make port-paths PORT_ROUTED_DB=build/wge/results/asap7/wge/base/6_final.odb`` with
+those parasitics), so that only detailed routing and the extraction lie between the readings::
+
+    setup: 939 port paths timed in both, 0 in one only
+      worst, first:  rst_n 26.1 ps (second 39.2 ps)
+      within 5 ps: 472 of 939; largest differences (second - first):
+        scan_out[3]                 130.5    187.2   +56.7
+        axil_wdata[10]              864.0    825.8   -38.2
+    hold: 939 port paths timed in both, 0 in one only
+      worst, first:  opret_data[66] 8.4 ps (second 10.3 ps)
+      worst, second: res_ready 3.4 ps (first 9.1 ps)
+      within 5 ps: 407 of 939
+
+On release 1.1's placement the flow's earlier layer values had given 176 and 620 ports within 5 ps,
+and the fitted values 495 and 627 (top-calib-1, runs/port-paths-2.rst). Agreement within a few ps
+is not reached, and the item stands in signoff/pending as the row ``port-paths``.
+
+The project's own checks on run 15's databases (the steps of ``make signoff`` after the two
+sign-off runs, each as its own command, two or three threads beside the top's sign-off):
+
+- ``scripts/check_scan_chains.py`` on the tile: 5,273 of 5,273 scan flops on 8 chains, 0 problems.
+- ``make scan-shift``: SCAN PASS, 48,078 flops on six chains (12,663 cycles; built in 383 s).
+- ``make reset-x``: RESET-X PASS.
+- ``make cell-mix``: tile utilization 57.4 %, SLVT 15.0 %, hold buffers 3.82 % of cell area; top
+  region 53.7 %, SLVT 14.5 %, hold buffers 7.68 % (6,240 buffers, 454.9 um2), all within their
+  targets.
+- ``make port-buffers``: PORT BUFFERS PASS on both levels (tile 1,121 signal ports, top 951).
+- ``make clock-rules``: CLOCK RULES PASS, every clock net kept its rule.
+- ``make handoff``: tile edges 560 of 560 pairs on the placed and on the routed tile; every
+  written SDC reads back as written, with no endpoint unconstrained (top ``func`` setup +29.8 ps,
+  hold +8.0 ps; tile ``func`` +30.3 ps and +7.4 ps).
+- ``make clock-tree`` (run into a folder of its own beside the flat timing, same inputs): CLOCK
+  TREE PASS. ``clk`` mean insertion 598.3 ps over the engine's 47,689 registers (target 595 ps),
+  skew 70.1 ps, the top's own registers 19.2 ps later than the engine's mean; ``ctrl_clk`` mean
+  716.1 ps (target 714 ps), skew 8.8 ps; the SRAM clock pins 559.7 to 571.9 ps. Run 14 had read
+  a skew of 51.6 ps.
+
+Top sign-off (``signoff run signoff/wge.toml --out build/signoff/wge -j 10 --record``, 08:08 to
+08:47)::
+
+    PASS  slack        36 of 36 items passed
+          func  SS setup +29.4 ps (rst_n to u_opret/u_feed_gate/u_icg/ENA)
+          func  FF hold  +7.9 ps (axil_awvalid to u_ctrl/aw_full)
+          shift SS setup +2183.8 ps, FF hold +7.9 ps; TT setup +140.2 ps, hold +10.6 ps
+    PASS  electrical, corners, clocks, constrained, sdc, exceptions, routing, lvs, ir, power and the rest
+    PASS  mutants      2 of 2 items passed (the same two survivors as run 14, both equivalent)
+    PASS  drc          3 of 3 items passed, 2322 s (129,248 stock markers not judged)
+    figures: cell_area_um2=5919.5 wire_length_um=3.4179e+05 power_mw=184.28 setup_slack_ns=0.02941 hold_slack_ns=0.007903
+    SIGNOFF PASS wge: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``make flat-timing`` (the hand-off netlists with the two sign-off runs' parasitics, three
+threads)::
+
+    mode   corner  setup WNS  hold WNS  result
+    func   slow         50.8       8.8  pass
+    func   fast        127.4       2.6  pass
+    shift  slow        851.5       6.9  pass
+
+The worst flat hold, +2.6 ps at FF, is an input path (``opret_data[90]`` to
+``u_opret/feed_data[90]``), whose budget in the flat view counts from a tile register clocked
+earlier than the top's own reference register; the top alone reads it at no less than +7.9 ps.
+That hold rests on a few picoseconds, and it is listed as open. The shift row at the fast corner
+had not finished when this record was written, so the flat timing is not shown for every row.
+
+Verdict: both levels sign off on run 15's databases, built by ``make`` from committed files in an
+empty folder (SIGNOFF PASS ``wge_tile``, 27 checks, and SIGNOFF PASS ``wge``, 29 checks, each with
+``--record``; runs/signoff.csv holds the written figures). ``signoff run --release`` was not run,
+and signoff/pending holds the row ``port-paths``, so this is not yet release 1.2.

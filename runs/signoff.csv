@@ -1,17 +1,17 @@
 name,figure,value
 wge,bench_block_cycles,256
-wge,cell_area_um2,5888.06
+wge,cell_area_um2,5919.49
 wge,core_area_um2,105762
 wge,die_area_um2,106445
 wge,excepted_endpoints,0
 wge,exceptions,3
-wge,hold_slack_ns,0.008016
+wge,hold_slack_ns,0.007903
 wge,period_ns,1.111
-wge,power_mw,184.242
-wge,setup_slack_ns,0.033152
+wge,power_mw,184.278
+wge,setup_slack_ns,0.02941
 wge,synth_cells,36093
 wge,timed_endpoints,40393
-wge,wire_length_um,341494
+wge,wire_length_um,341792
 wge_tile,bench_block_cycles,256
 wge_tile,cell_area_um2,5111.66
 wge_tile,core_area_um2,8971.8

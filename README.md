@@ -40,15 +40,17 @@ Main has moved past release 1.1 in its flow: a release 1.2 candidate (runs/relea
 every port's buffer beside its pin on both levels, locks it there before the clock tree and keeps
 its stub from the repairs, places the gates of port-to-port paths between their ports' buffers
 (the cause of `axil_rvalid`'s miss), splits long slow nets into groups of at most 12 loads, gives
-the clock trunks lanes of their own in the south strip, reads fitted layer values after global
-routing, mends the top's last hold round and retries a round whose router stops on a pin without
-an access point. Its run release-1.2-14 (commits c94ec09 to f835c3f, stages run by hand as
-runs/release-1.2.rst tells) gave SIGNOFF PASS `wge_tile` (27 checks, record written) and
-SIGNOFF PASS `wge` (29 checks, record written), with flat timing met in both modes at both corners
-(setup +30.5 ps, hold +6.1 ps), clock insertion 593.4 ps and 714.4 ps, engine skew 51.6 ps. It is not a release: the build was not one `make signoff` from an empty folder,
-`--release` was not run, and the hand-off views and some own checks were not run on it (Open,
-below). Every figure in the table below is release 1.1's, from commit b33bc89; run 14's are in
-runs/release-1.2.rst.
+the clock trunks lanes of their own in the south strip clear of the M6 power straps, keeps the
+trunk's buffers off the M7 straps, reads fitted layer values after global routing, mends the top's
+last hold round and retries a round whose router stops on a pin without an access point. Run
+release-1.2-15 built it from an empty folder in a fresh clone (commits ff2fded and 6f9541c,
+twelve threads; the steps of `make signoff` after the layout run as separate commands, as
+runs/release-1.2.rst tells): SIGNOFF PASS `wge_tile` (27 checks, record written) and
+SIGNOFF PASS `wge` (29 checks, record written; setup +29.4 ps, hold +7.9 ps), with the
+clock rule kept at global routing, clock insertion 598.3 ps and 716.1 ps, and every own check
+of `make signoff` that finished passing (flat timing's shift row at FF had not finished).
+`--release` was not run. Every figure in the table below is release 1.1's, from commit
+b33bc89; run 15's are in runs/release-1.2.rst.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
@@ -106,25 +108,22 @@ hold-buffer share under 8 %, and `--release` runs of both levels (runs/release-1
 
 Open:
 
-- Main has no release after 1.1. Run release-1.2-14's databases (see Status) are the candidate's;
-  a release is `make signoff THREADS=12 SIGNOFF_FLAGS=--release` in a fresh clone, which takes
-  about five hours and has not been run on main. The top's setup stage of run 14 was run by hand
-  with the fix of commit f835c3f (it had stopped on a `return` with nothing to repair), since
-  `make` would have redone the tile from its setup stage after that change.
-- The clock rule at the top's global routing: run 14 kept every clock net's rule, and `make
-  clock-rules` now fails a build that drops one. On run 12's placement, though, the core clock's
-  first trunk net lost its rule (GRT-0273) in all four experiments with the new trunk layout,
-  beside a trunk buffer that legalisation had put among `u_outbuf`'s result registers and a
-  `BUFx24` of their tree; that crowding is not treated, so the rule is not shown to hold for every
-  placement.
-- The tile's hold round ends below its 8 ps target: sign-off read +7.4 ps in run 14 (+7.2 ps in
-  run 12). The top's second round, with the mend, signed off at +8.0 ps.
-- Not run on run 14's databases: the hand-off views (`make handoff`), `make scan-shift`, `make
-  reset-x`, `make hold-offset` and `make port-paths`. Port paths after global routing are not
-  shown to agree with sign-off's within a few ps: the fitted layer values brought 176 to 495 of
-  939 ports within 5 ps in setup on release 1.1's placement (experiment top-calib-1,
-  runs/port-paths-2.rst), short and clock nets stay apart by class, and the clock is read about
-  55 ps late at global routing.
+- Main has no release after 1.1. Run release-1.2-15 is the candidate's whole build (see Status);
+  `signoff run --release` was not run on it, and signoff/pending holds one row (below).
+- Port paths after global routing agree with sign-off's within 5 ps for 472 of 939 ports in setup
+  and 407 in hold (run 15, against sign-off's extraction of the routed top before the ECO). The
+  order of parasitics and constraints is fixed, and the rest is the global-route estimate of short
+  and clock nets, which `estimate_parasitics` cannot set by class (signoff/pending, row
+  `port-paths`; runs/port-paths-2.rst).
+- The clock rule at the top's global routing is now held on run 12's placement too (trunk-7) and on
+  run 15's. It was shown on these two placements, and `make clock-rules` fails a build that drops
+  a rule.
+- Flat hold in run 15 rests on +2.6 ps at FF, on the input path `opret_data[90]` to
+  `u_opret/feed_data[90]`, whose budget in the flat view counts from an earlier tile register; the
+  top alone reads at least +7.9 ps.
+- The tile's hold round ends below its 8 ps target: sign-off read +7.4 ps in runs 14 and 15 (the
+  same tile). The flat view reads each tile's own paths no worse than the tile alone (`make
+  hold-offset`, run 14: -0.00 ps).
 - The top's power (181.7 mW) and IR drop are estimates: the SRAM has a typical timing view only,
   its power comes from its model and the limits, and each tile counts as its abstract with its
   own run's power.
@@ -132,7 +131,9 @@ Open:
   equivalent to the RTL: the merge's `east_end` in `u_tile6`, and `!walking` stuck at 1 in
   `u_sched.job_done`, which `make sched-proof` shows redundant by an unbounded proof on
   `wge_sched` (runs/bench-mutants.rst).
-- The content stamps were not checked for dates inside GDS files.
+- The content stamps hash a GDS file whole, and the GDS of a stage that runs again holds new dates
+  (its BGNLIB and BGNSTR records, seen in the tile's final GDS), so a tile that is laid out again
+  with the same result still redoes the top's stages that read its GDS.
 
 runs/weaknesses.rst keeps the longer list of earlier weaknesses and how each was treated.
 
