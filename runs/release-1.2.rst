@@ -623,6 +623,7 @@ threads)::
     func   slow         50.8       8.8  pass
     func   fast        127.4       2.6  pass
     shift  slow        851.5       6.9  pass
+    shift  fast        905.4       2.6  pass
 
 The worst flat hold, +2.6 ps at FF, is an input path (``opret_data[90]`` to
 ``u_opret/feed_data[90]``), whose budget in the flat view counts from a tile register clocked

@@ -74,4 +74,4 @@ trunk-5,wge,keep-outs at fixed sites on run 12's placement (not committed),clock
 trunk-6,wge,keep-outs round legalised trunk buffers on run 12's placement (not committed),clock tree and global route: GRT-0273 on clk_root4304 with no cell within 1 um of its repeater,4,,,,,,,0,,runs/release-1.2.rst
 trunk-7,wge,6f9541c on run 12's placement,clock tree and global route: no rule dropped; repair's estimate setup +11.7 ps and hold +6.0 ps,4,,,,+11.7,0,+6.0,0,,runs/release-1.2.rst
 release-1.2-15 (tile),wge_tile,ff2fded (fresh clone and empty build; twelve threads),whole build and sign-off: SIGNOFF PASS (27 checks); every file the same as run 14's,4,36107,5111.7,57.4,+31.8,0,+7.4,,0 router violations,runs/release-1.2.rst
-release-1.2-15 (top),wge,ff2fded then 6f9541c from the clock tree on (the same clone and build),whole build and sign-off: SIGNOFF PASS (29 checks); clock rules kept; flat timing met in three rows (hold +2.6 ps),4,43716,5919.5,53.7,+29.4,0,+7.9,0,0 router violations,runs/release-1.2.rst
+release-1.2-15 (top),wge,ff2fded then 6f9541c from the clock tree on (the same clone and build),whole build and sign-off: SIGNOFF PASS (29 checks); clock rules kept; flat timing met in all four rows (hold +2.6 ps),4,43716,5919.5,53.7,+29.4,0,+7.9,0,0 router violations,runs/release-1.2.rst
