@@ -179,7 +179,7 @@ module wge_ctrl #(
     end
   end
 
-  // core levels, captured once so that only these four flops need hold delay on the crossing
+  // core levels, captured once to keep the crossing's hold delay on few flops
   always_ff @(posedge ctrl_clk) begin
     ack_seen <= start_ack;
     refused_seen <= start_refused;
@@ -196,7 +196,7 @@ module wge_ctrl #(
     end else if (start_req) begin
       if (ack_seen || !core_running)
         start_req <= 1'b0;
-    end else if (start_write && core_running) begin
+    end else if (start_write && core_rst_n) begin
       start_req <= 1'b1;
     end
   end
@@ -212,7 +212,9 @@ module wge_ctrl #(
   // status
   assign set_done = done_seen & ~done_ack;
   assign set_aborted = busy & ~core_running & ~set_done;
-  assign set_refused = (start_write & ~start_req & ~core_running)
+  // a start write is judged on the core reset register as it stands at the write edge, because
+  // core_running lags that register by one control cycle
+  assign set_refused = (start_write & ~start_req & ~core_rst_n)
                      | (start_req & ack_seen & refused_seen)
                      | (start_req & ~ack_seen & ~core_running);
   assign status_write = do_write & write_index == 6'd1 & write_strobe[0];
