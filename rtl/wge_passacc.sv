@@ -66,6 +66,7 @@ module wge_passacc (
   logic         result_valid;
   tag_t         result_tag;
   logic [31:0]  result_data;
+  logic [3:0]   row_open;
 
   // block descriptors
   always_ff @(posedge clk)
@@ -184,6 +185,20 @@ module wge_passacc (
   assign out_last = result_tag.last;
   assign out_data = result_data;
 
+  // rows gathered and not yet written, for the read-after-write check
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_open <= '0;
+    end else begin
+      for (int j = 0; j < 4; j++) begin
+        if (in_valid && !head_final && in_index == 4'(4 * j))
+          row_open[j] <= 1'b1;
+        else if (sram_write[j])
+          row_open[j] <= 1'b0;
+      end
+    end
+  end
+
   // checks
   always @(posedge clk) begin
     if (rst_n) begin
@@ -191,6 +206,7 @@ module wge_passacc (
       descriptor_room: assert (!block_start || pending_count != 2'd2 || merged);
       one_result: assert (!(bypass_valid && sum_valid));
       single_port: assert ((sram_read & sram_write) == '0);
+      row_written: assert ((sram_read & row_open) == '0);
     end
   end
 

@@ -336,7 +336,7 @@ module wge_sched #(
   assign cur_step = issue && word == 3'd7 && !block_end;
   assign jump_now = cur_load && pass_end && !next_final;
   assign block_start = issue && !active;
-  assign allowed = open_merge != 2'd2 && {5'd0, open_write} <= block_last && (!block_final || open_out != 2'd2);
+  assign allowed = open_merge != 2'd2 && (!block_final || open_out != 2'd2);
   assign want = state == RUN && loaded && (active || allowed);
   assign job_done = state == RUN && exhausted && !loaded && !walking && open_write == '0 && open_out == '0;
 
