@@ -62,9 +62,10 @@ foreach instance [$block getInsts] {
     if {[string match *_ASAP7_75t_SL $name]} {
       incr slvt
     }
-    # the resizer names every buffer of its hold repair hold<N>, and nothing else is named so; under a
-    # kept module the name carries the module's path (u_opret/hold4298)
-    if {[regexp {(^|/)hold[0-9]+$} [$instance getName]]} {
+    # the resizer names every buffer of its hold repair hold<N> and the top's hold mend names its own
+    # hold_mend_<N>, and nothing else is named so; under a kept module the name carries the module's
+    # path (u_opret/hold4298)
+    if {[regexp {(^|/)hold(_mend_)?[0-9]+$} [$instance getName]]} {
       incr hold_buffers
       set hold_area [expr {$hold_area + $size}]
       dict incr hold_masters $name

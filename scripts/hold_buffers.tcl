@@ -20,7 +20,7 @@ if {$timing_mode ni {flow func shift}} {
   error "HOLD_MODE is $timing_mode, not flow, func or shift"
 }
 set database [need_file [setting TOP_ODB]]
-set pattern [setting HOLD_PATTERN {(^|/)hold[0-9]+$}]
+set pattern [setting HOLD_PATTERN {(^|/)hold(_mend_)?[0-9]+$}]
 set out [setting HOLD_OUT build/sta/hold_buffers]
 suppress_message STA 1212
 
@@ -145,34 +145,53 @@ if {$timing_mode eq "flow"} {
     }
   }
 
-  # buffers already in the database after the clock tree; the rest came with global routing
-  set cts_database [odb::dbDatabase_create]
-  odb::read_db $cts_database [need_file [setting CTS_ODB]]
-  set after_cts {}
-  foreach instance [[[$cts_database getChip] getBlock] getInsts] {
-    if {[regexp $pattern [$instance getName]]} {
-      dict set after_cts [$instance getName] 1
+  # each buffer belongs to the first stage whose database holds it, and the last stage takes the
+  # rest; every stage's count must match the buffers that its log reports
+  set stages [setting HOLD_STAGES]
+  if {[llength $stages] % 3 || [llength $stages] < 3} {
+    error "HOLD_STAGES is not a list of stage, database and log"
+  }
+  set stage_of {}
+  foreach {stage stage_database log} [lrange $stages 0 end-3] {
+    set stage_db [odb::dbDatabase_create]
+    odb::read_db $stage_db [need_file $stage_database]
+    foreach instance [[[$stage_db getChip] getBlock] getInsts] {
+      set name [$instance getName]
+      if {[regexp $pattern $name] && ![dict exists $stage_of $name]} {
+        dict set stage_of $name $stage
+      }
     }
+    odb::dbDatabase_destroy $stage_db
   }
-  odb::dbDatabase_destroy $cts_database
-  set found_cts [llength [lmap instance [dict keys $buffers] {
-    if {![dict exists $after_cts [$instance getName]]} continue
-    set instance
-  }]]
-  set found [dict create cts $found_cts grt [expr {[dict size $buffers] - $found_cts}]]
+  set last_stage [lindex $stages end-2]
+  set found [dict create]
+  foreach {stage _ _} $stages {
+    dict set found $stage 0
+  }
+  foreach instance [dict keys $buffers] {
+    set name [$instance getName]
+    if {![dict exists $stage_of $name]} {
+      dict set stage_of $name $last_stage
+    }
+    dict incr found [dict get $stage_of $name]
+  }
 
-  set counts [dict create cells $cell_count cell_area [format %.4f $cell_area]]
-  set logs [setting HOLD_LOGS]
-  if {[lsort [dict keys $logs]] ne {cts grt}} {
-    error "HOLD_LOGS names stages [dict keys $logs], not cts and grt"
-  }
+  set counts [dict create cells $cell_count cell_area [format %.4f $cell_area] \
+    stages [list [lmap {stage _ _} $stages {set stage}]]]
   set mismatch {}
-  dict for {stage log} $logs {
+  foreach {stage _ log} $stages {
     set handle [open [need_file $log]]
     set text [read $handle]
     close $handle
-    if {![regexp {RSZ-0032\] Inserted ([0-9]+) hold buffers} $text -> count]} {
+    # the resizer's hold repair, and the top's hold mend ahead of it
+    set inserted [regexp -all -inline {RSZ-0032\] Inserted ([0-9]+) hold buffers} $text]
+    set mended [regexp -all -inline {FLW-0979\] hold eco mend: ([0-9]+) buffers} $text]
+    if {![llength $inserted] && ![regexp {No hold violations found} $text]} {
       error "$log reports no hold repair"
+    }
+    set count 0
+    foreach {_ number} [concat $inserted $mended] {
+      incr count $number
     }
     dict set counts found_$stage [dict get $found $stage]
     dict set counts logged_$stage $count
@@ -244,7 +263,7 @@ file mkdir $out
 set handle [open $out/$timing_mode.tsv w]
 set columns {chain position buffer area delay slack exit_slack}
 if {$timing_mode eq "flow"} {
-  lappend columns after_cts start loads path_start start_kind path_end end_kind launch capture path_slack
+  lappend columns stage start loads path_start start_kind path_end end_kind launch capture path_slack
 }
 puts $handle [join $columns \t]
 foreach chain $chains {
@@ -270,7 +289,7 @@ foreach chain $chains {
       [format %.2f $delay] [pin_slack [get_pins $output]] $exit_slack]
 
     if {$timing_mode eq "flow"} {
-      lappend row [dict exists $after_cts [$instance getName]] [chain_start $chain] \
+      lappend row [dict get $stage_of [$instance getName]] [chain_start $chain] \
         [expr {[llength $loads] ? [join [lmap load $loads {join $load :}] ,] : "-"}]
 
       # the worst path through the run, which the repair worked on

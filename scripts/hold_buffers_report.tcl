@@ -62,7 +62,11 @@ foreach {name table} [list func $func shift $shift] {
 set handle [open [need_file $out/database.txt]]
 set counts [string trim [read $handle]]
 close $handle
-foreach key {cells cell_area found_cts logged_cts found_grt logged_grt} {
+if {![dict exists $counts stages]} {
+  error "$out/database.txt gives no stages"
+}
+set stages [dict get $counts stages]
+foreach key [concat cells cell_area [lmap stage $stages {list found_$stage logged_$stage}]] {
   if {![dict exists $counts $key]} {
     error "$out/database.txt gives no $key"
   }
@@ -143,7 +147,11 @@ set classes {scan crossing opret sram tile other}
 set causes {needed margin crossing_uncertainty opret_delay unchecked mode estimate}
 set totals {}
 foreach class $classes {
-  dict set totals $class [dict create buffers 0 area 0.0 cts 0 grt 0 needed_cts 0 needed_grt 0 chains {}]
+  dict set totals $class [dict create buffers 0 area 0.0 chains {}]
+  foreach stage $stages {
+    dict set totals $class $stage 0
+    dict set totals $class needed_$stage 0
+  }
   foreach cause $causes {
     dict set totals $class $cause 0.0
   }
@@ -207,7 +215,7 @@ dict for {chain positions} $chains {
       lappend unexplained $name
       continue
     }
-    set stage [expr {[dict get $row after_cts] ? "cts" : "grt"}]
+    set stage [dict get $row stage]
     add $class buffers 1
     add $class area [dict get $row area]
     add $class $stage 1
@@ -270,28 +278,29 @@ if {$count != [dict size $flow]} {
 lappend lines [format "%d buffers in %d chains, %.2f um2, %.2f %% of the area of %d standard cells (%.1f um2)" \
   $count [dict size $chains] $hold_area [expr {100.0 * $hold_area / [dict get $counts cell_area]}] \
   [dict get $counts cells] [dict get $counts cell_area]]
-foreach stage {cts grt} {
+foreach stage $stages {
   set found [tcl::mathop::+ {*}[lmap class $classes {dict get $totals $class $stage}]]
   if {$found != [dict get $counts logged_$stage]} {
     error "$found buffers of stage $stage classified, [dict get $counts logged_$stage] in its log"
   }
   set needed [tcl::mathop::+ {*}[lmap class $classes {dict get $totals $class needed_$stage}]]
-  lappend lines [format "added after %s: %d, as its log reports; sign-off needs %d of them" \
-    [dict get {cts "the clock tree" grt "global routing"} $stage] $found $needed]
+  lappend lines [format "added by stage %s: %d, as its log reports; sign-off needs %d of them" $stage $found $needed]
 }
 
-lappend lines "" [format "%-15s %6s %8s %6s %6s %7s %7s %7s %7s %7s %7s %7s %7s" \
-  class chains buffers um2 cts grt needed margin crossing opret flowonly mode estimate]
-set sums [lrepeat 12 0]
+# one column for each stage, then the causes
+set row_format "%-15s %6s %8s %6s[string repeat { %7s} [expr {[llength $stages] + [llength $causes]}]]"
+lappend lines "" [format $row_format class chains buffers um2 {*}$stages needed margin crossing opret flowonly mode estimate]
+set row_format "%-15s %6d %8d %6.1f[string repeat { %7d} [expr {[llength $stages] + [llength $causes]}]]"
+set sums [lrepeat [expr {3 + [llength $stages] + [llength $causes]}] 0]
 foreach class $classes {
   set row [dict get $totals $class]
   set shares [whole_numbers [lmap cause $causes {dict get $row $cause}] [dict get $row buffers]]
   set figures [list [dict size [dict get $row chains]] [dict get $row buffers] [dict get $row area] \
-    [dict get $row cts] [dict get $row grt] {*}$shares]
-  lappend lines [format "%-15s %6d %8d %6.1f %6d %7d %7d %7d %7d %7d %7d %7d %7d" [dict get $titles $class] {*}$figures]
+    {*}[lmap stage $stages {dict get $row $stage}] {*}$shares]
+  lappend lines [format $row_format [dict get $titles $class] {*}$figures]
   set sums [lmap sum $sums figure $figures {expr {$sum + $figure}}]
 }
-lappend lines [format "%-15s %6d %8d %6.1f %6d %7d %7d %7d %7d %7d %7d %7d %7d" total {*}$sums]
+lappend lines [format $row_format total {*}$sums]
 lappend lines "" \
   "needed: sign-off fails hold without them; margin: the repairs' hold margin ($margin ps);" \
   "crossing: the flow's hold uncertainty from ctrl_clk to clk; opret: the flow's minimum delay on the" \

@@ -89,18 +89,26 @@ hold-offset:
 	@cat $(STA_DIR)/hold_offset.txt
 
 # hold buffers of the routed top by path class, and what sign-off's own constraints need of them
-HOLD_CTS_ODB ?= build/wge/results/asap7/wge/base/4_1_cts.odb
-HOLD_CTS_LOG ?= build/wge/logs/asap7/wge/base/4_1_cts.log
-HOLD_GRT_LOG ?= build/wge/logs/asap7/wge/base/5_1_grt.log
+# each hold repair of the top with the database that first holds its buffers and its log; the last
+# stage, whose database is the one analysed, takes every buffer that the others do not hold
+top_variants = build/wge/results/asap7/wge
+top_logs = build/wge/logs/asap7/wge
+HOLD_STAGES ?= cts $(top_variants)/base/4_1_cts.odb $(top_logs)/base/4_1_cts.log \
+  grt $(top_variants)/base/5_1_grt.odb $(top_logs)/base/5_1_grt.log \
+  round1 $(top_variants)/eco_hold/6_final.odb $(top_logs)/eco_hold/run.log \
+  round2 - $(top_logs)/eco_hold2/run.log
 HOLD_SPEF ?= $(TOP_PARASITICS)/FF.spef
 HOLD_LIBERTY_COPIES ?= $(TOP_SIGNOFF)/liberty
 HOLD_PATTERN ?=
-HOLD_MARGIN ?= $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' flow/common/settings.mk)
+# the margin of the level analysed, as the flow reads it from the top's settings
+HOLD_MARGIN ?= $(shell MAKEFLAGS= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/wge/config.mk WORK_HOME=$(CURDIR)/$(STA_DIR)/flow print-HOLD_SLACK_MARGIN \
+  | sed 's/^[A-Z_]*: //')
 hold_out = $(STA_DIR)/hold_buffers
 top_fast_libraries = $(shell MAKEFLAGS= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/wge/config.mk WORK_HOME=$(CURDIR)/$(STA_DIR)/flow print-FAST_LIB_FILES \
   | sed 's/^[A-Z_]*: //')
-hold_session = TOP_ODB=$(TOP_ODB) CTS_ODB=$(HOLD_CTS_ODB) HOLD_LOGS="cts $(HOLD_CTS_LOG) grt $(HOLD_GRT_LOG)" \
+hold_session = TOP_ODB=$(TOP_ODB) HOLD_STAGES="$(strip $(HOLD_STAGES))" \
   HOLD_SPEF=$(HOLD_SPEF) HOLD_LIBS="$(top_fast_libraries)" HOLD_LIBERTY_COPIES=$(HOLD_LIBERTY_COPIES) \
   HOLD_PATTERN='$(HOLD_PATTERN)' HOLD_OUT=$(hold_out)
 hold_sta = openroad -no_init -no_splash -threads 1 -exit scripts/hold_buffers.tcl

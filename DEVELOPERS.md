@@ -27,7 +27,7 @@ and the choices behind the two levels. The README has the status and the figures
 | `make port-buffers` | every signal port of both final layouts a stub of at most 10 um, its long wire driven by a buffer beside the pin (scripts/check_port_buffers.py) |
 | `make wire-widths` | every M6 and M7 shape of a clock net in the routed top against the layers' legal widths |
 | `make hold-offset` | hold slack of the tile's endpoints in the flat view against the tile alone, at FF |
-| `make hold-buffers` | the routed top's hold buffers by path class, with the share that sign-off needs and the flow margin that caused the rest |
+| `make hold-buffers` | the routed top's hold buffers (the resizer's `hold<N>` and the mend's `hold_mend_<N>`) by path class and by the repair that inserted them (clock tree, global routing, the two hold rounds, each count checked against its log), with the share that sign-off needs and the top's own hold margin that caused the rest |
 | `make port-paths` | each port's worst setup and hold in `func`, as read on the global routes of 5_1_grt.odb and on the top's final database with sign-off's SPEF (or on `PORT_ROUTED_DB` with the `TOP_PARASITICS` of its own sign-off extraction), compared port by port (runs/port-paths-1.rst) |
 | `make rc-compare` | the global-route estimate of the top (`RC_DB`, default 5_1_grt.odb) written as SPEF and compared net by net with sign-off's extraction of a routed database (`RC_EXTRACTION`, `RC_DEF`), with the extraction's values per layer fitted (runs/port-paths-2.rst) |
 | `make bump-sites` | the top's bump sites for the sign-off configuration |
