@@ -579,8 +579,8 @@ of each corner. The SS and FF files are the same, and the corners differ in thei
 only.
 
 The hand-off SDC stands alone. It is not the flow's mode (``6_final.sdc``), which carries margins
-for repair only: 35 ps of hold uncertainty from ``ctrl_clk`` to ``clk`` and a minimum input delay
-of -15 ps on the operand return. It does not source the sign-off installation either. The
+for repair only: 15 ps of hold uncertainty from ``ctrl_clk`` to ``clk`` and a minimum input delay
+of -5 ps on the operand return. It does not source the sign-off installation either. The
 project's constraints take every port budget from the register nearest the mean clock arrival,
 through ``at_mean_arrival`` from the sign-off installation's ``sdc.tcl``, which gives
 ``-clock`` and, once the tree is built, ``-reference_pin`` with that register's clock pin.

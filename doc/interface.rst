@@ -529,7 +529,8 @@ Requests
    core reset ended never exceeds the number of credits presented in earlier cycles since then.
    A credit presented in cycle n can back a request in cycle n + 3 at the earliest.
 #. At most 32 requests are outstanding, counting every request whose return beat has not yet
-   been presented.
+   been presented. In every cycle n, the requests presented up to cycle n, less the beats
+   presented before cycle n, are at most 32.
 #. Requests follow the job order: passes in order, blocks in order within a pass, groups in
    slice order within a block (j = 0 to SL - 1) and words in order within a group (i = 0 to 7).
    Slot t of request i of group j carries word i of tile t's group
@@ -622,7 +623,9 @@ order is free, the table says so.
    * - START written while START reads 1
      - Ignored. There is still one request.
    * - START written while BUSY is set
-     - Refused. REFUSED is set, BUSY stays set and the running job is not affected.
+     - Refused. REFUSED is set, BUSY stays set and the running job is not affected. A START
+       written after the job's last result beat has been taken and before DONE is set is refused
+       or accepted, which is free.
    * - START written while the core's reset register is low
      - Refused at once. No request reaches the core.
    * - START with more than 256 blocks
@@ -637,6 +640,9 @@ order is free, the table says so.
      - Does not affect the job. The copy takes the value held before that edge.
    * - A job's done event and a core reset reaching ctrl in the same control cycle
      - Either DONE or ABORTED is set, not both. Which one is free. BUSY is cleared.
+   * - A core reset that reaches ctrl before the job's done event, even after the last result
+       beat
+     - ABORTED is set, and DONE is not set.
    * - Core reset while a job runs
      - The job ends. ABORTED is set and ``ctrl_irq`` rises. The registers keep their values,
        and a START after the reset runs the held configuration.
@@ -651,7 +657,9 @@ order is free, the table says so.
        the reset. A START before that is refused by the core.
    * - Control reset while a core event handshake is incomplete
      - The event's bit is set again after the reset, so software may see the event twice but
-       never loses it.
+       never loses it. If ``ctrl_rst_n`` is low at or before the edge that would set DONE, DONE
+       is set at the first ``ctrl_clk`` edge with ``ctrl_rst_n`` high, or later at its own time.
+       A control reset after that edge clears DONE for good.
    * - Control reset while a start request waits for its answer
      - The request is withdrawn. Whether the core had already accepted it is free. If it had,
        the job runs and sets DONE when it ends.

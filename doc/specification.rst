@@ -211,7 +211,9 @@ factor. B is the total bit length of the eighteen factors, which are CB, R, S, P
 NG - 1 four times, Q - 1 twice, the stride four times and the pad twice. sched then walks
 7 x SL groups, one a cycle, to find the first group of the slices of tiles 1 to 7. The first
 request reaches the pins 40 + B + 7 x SL cycles after the core cycle in which sched took the
-start. For a job that can be accepted at four lanes, B lies between 12 and 102, so the setup
+start. sched takes the start in the core cycle that follows the edge at which the START write
+takes effect (idle core), so the first request comes 41 + B + 7 x SL core cycles after that
+edge. For a job that can be accepted at four lanes, B lies between 12 and 102, so the setup
 takes 52 + 7 x SL to 142 + 7 x SL cycles (300 in the workload case and at most 366 at 32 groups
 a slice). The walk to the next pass's slice starts covers 8 x SL groups. It runs while the last
 block of a pass is issued and ends before that block's last request, so it costs no cycle at
@@ -339,7 +341,8 @@ merge
 
 The merge input register sits near the east edge and the merge output register near the west
 edge. Tile 7 (index 7) sends its drained words unchanged, one a cycle, as soon as its bank is
-full. Every other tile adds its own word to each incoming word (own + incoming) and sends the
+full. If the bank is full before the previous block's last word has left, the first word
+follows that word after one idle cycle. Every other tile adds its own word to each incoming word (own + incoming) and sends the
 sum west, so a block's words travel in consecutive cycles. A word takes four cycles from the
 merge input register to the merge output register, the architecture's limit. The merge input
 register takes the pins before any logic, and the word count, the bank release and the read of
@@ -426,7 +429,7 @@ which is derived under Sizes and margins.
      - 1
      -
    * - merge send (tile 7)
-     - drain bank full
+     - drain bank full, after the previous block's last word has left
      - first word in the merge output register
      - 5
      -
@@ -711,7 +714,8 @@ is taken, and return beats and credits are dropped.
    * - ``ctrl_rst_n``
      - Clears every register, the status bits and ``ctrl_irq``. A running job continues from
        its core copy of the configuration and reports done after the reset. A core event whose
-       handshake has not completed is reported again.
+       handshake has not completed is reported again, at the time that the interface
+       specification gives under Requests that meet.
 
 Modes
 ^^^^^
