@@ -53,9 +53,10 @@ Review of the plan
        passacc 16 cycles after the previous one, before the row's single write, and adds to a
        stale partial.
      - serious
-     - sched issues no block whose SRAM rows have a write pending, and passacc reads SRAM j as
-       word 4j arrives.
-     - onegroup
+     - passacc reads SRAM j as word 4j arrives, so each block reads an SRAM at least 4 x LANES
+       cycles after the block before it and after that block's row write to it (assertion
+       ``row_written``). sched holds no block for a row write.
+     - onegroup; threepass (one block, three passes, every request in consecutive cycles)
    * - 5
      - ``rst_n`` is low for one cycle. The reset moves east one tile a cycle while merge words
        move west, so a tile that has just left reset takes a stale word from its east

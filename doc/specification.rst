@@ -220,16 +220,16 @@ block of a pass is issued and ends before that block's last request, so it costs
 full rate.
 
 sched runs the passes and blocks in order and issues 8 x SL requests for each block. It holds
-back the first request of a block while any of these conditions holds:
+back the first request of a block while either of these conditions holds:
 
 * For block b + 2, the merged result of block b has not yet fully reached passacc. This keeps
   every tile at two finished blocks or fewer.
 * In the last pass, outbuf has no free space for a whole block. sched reserves the space before
   the block's first request.
-* A write to the block's SRAM rows from the previous pass is still pending.
 
-The third condition can only hold in a job of one or two blocks with short slices, where the
-next pass of a block reaches passacc before the row write of the previous pass.
+A block's next pass does not wait for the row writes of the previous pass, even in a job of one
+block, because passacc reads each SRAM after the previous block's write to it (SRAMs and drain
+buffer).
 
 agen
 ^^^^
@@ -1042,8 +1042,12 @@ Word 4j + 3 follows three cycles later, waits three cycles for its operands, spe
 the pass adder and one more on its way to the write command, so the row write reaches the macro
 6 + A cycles after the read. The next read of the same SRAM comes at least 4 x LANES cycles
 after the last, so the single port never sees a read and a write in one cycle while
-A ≤ 4 x LANES - 7, which is 5 at three lanes and 9 at four. The pass adder has A = 4, and an
-assertion in passacc checks that no SRAM is read and written in one cycle.
+A ≤ 4 x LANES - 7, which is 5 at three lanes and 9 at four. The pass adder has A = 4. Under the
+same bound the previous block's row write to an SRAM comes before the next block's read of it, 6
+cycles earlier at four lanes, so the next pass of a block that follows at once, as in a job of
+one block, reads the partials just written. Assertions in passacc check that no SRAM is read
+and written in one cycle and that none is read while one of its rows is gathered but not yet
+written.
 
 The drain buffer has two banks of 4 x LANES words (32 words at four lanes). One bank holds block
 b until its last word has been merged while the other receives block b + 1. sched issues block
@@ -1152,7 +1156,9 @@ slow corner the data path needs
    714 \times 1.05 - 595 \times 0.95 + 8 = 192 \text{ ps}
 
 of delay, most of it from hold buffers. This is why those crossings are kept to the few levels
-listed above. Paths from control to core gain the same difference as hold margin and lose it in
+listed above. ctrl captures each of them in one register, except the core reset register, which
+also reaches the start request, REFUSED and ``ctrl_irq`` directly because a START write is judged
+on it at the write edge. Paths from control to core gain the same difference as hold margin and lose it in
 setup, which leaves them about 890 ps.
 
 SRAM hold
