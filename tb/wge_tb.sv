@@ -44,6 +44,11 @@ module wge_tb;
   logic ctrl_rst_n = 1'b0;
   logic hold_results = 1'b0;
 
+  // a core reset between control edges is driven on rst_n_core_edge, because Verilator lost
+  // drives to one variable from two clocking blocks
+  logic rst_n_core_edge = 1'b1;
+  wire  rst_n_pin = rst_n & rst_n_core_edge;
+
   logic         axil_awvalid = 1'b0;
   logic         axil_awready;
   logic [7:0]   axil_awaddr = '0;
@@ -97,7 +102,7 @@ module wge_tb;
 
   wge dut (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (rst_n_pin),
     .ctrl_clk     (ctrl_clk),
     .ctrl_rst_n   (ctrl_rst_n),
     .ctrl_irq     (ctrl_irq),
@@ -136,7 +141,7 @@ module wge_tb;
 
   wge_tb_buffer buffer (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (rst_n_pin),
     .opreq_valid      (opreq_valid),
     .opreq_addr       (opreq_addr),
     .opreq_mask       (opreq_mask),
@@ -153,7 +158,7 @@ module wge_tb;
 
   wge_tb_sink #(.LANES(LANES)) sink (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (rst_n_pin),
     .res_valid      (res_valid),
     .res_data       (res_data),
     .res_last       (res_last),
@@ -192,7 +197,7 @@ module wge_tb;
 
   clocking core_edge @(posedge clk);
     input requests_seen, beats_returned, words_received, peak_outstanding, res_valid;
-    output hold_results;
+    output hold_results, rst_n_core_edge;
   endclocking
 
   clocking ctrl_edge @(posedge ctrl_clk);
@@ -746,6 +751,121 @@ module wge_tb;
     expect_read(X_BASE, 32'h0000_abcd, "after the same-cycle write");
   endtask
 
+  // rst_n is low in core cycles f to f + 15, so the core reset register is low in f + 1 to f + 16,
+  // and control edges end the even cycles f + 2n. The write of START takes effect at the control
+  // edge that ends cycle f + offset.
+  task automatic start_at_core_reset(input int offset, input bit accepted, input string what);
+    logic [7:0] read_address [$];
+    logic [31:0] read_wanted [$];
+    int read_edge [$];
+    logic [31:0] status;
+    int write_edge;
+    int response_edge;
+    int irq_edge;
+    int last_edge;
+
+    write_edge = offset / 2;
+    response_edge = -1;
+    irq_edge = -1;
+    last_edge = write_edge + 16;
+
+    // START first, then STATUS, in the first cycles with bvalid high
+    read_edge = '{write_edge + 1, write_edge + 3};
+    read_address = '{CTRL, STATUS};
+    read_wanted = accepted ? '{32'h1, 32'h0} : '{32'h0, REFUSED};
+    if (!accepted) begin
+      for (int n = write_edge + 5; n < last_edge; n += 2) begin
+        read_edge.push_back(n);
+        read_address.push_back(CTRL);
+        read_wanted.push_back(32'h0);
+      end
+    end
+
+    @(ctrl_edge);
+    fork
+      begin
+        @(negedge clk);
+        @(core_edge);
+        core_edge.rst_n_core_edge <= 1'b0;
+        jobs_started = 0;
+        repeat (16) @(core_edge);
+        core_edge.rst_n_core_edge <= 1'b1;
+      end
+      begin
+        ctrl_edge.axil_bready <= 1'b1;
+        ctrl_edge.axil_rready <= 1'b1;
+        for (int n = -1; n <= last_edge; n++) begin
+          if (n >= 0)
+            @(ctrl_edge);
+
+          if (n == write_edge - 2) begin
+            if (accepted)
+              jobs_started = 1;
+            ctrl_edge.axil_awaddr <= CTRL;
+            ctrl_edge.axil_awvalid <= 1'b1;
+            ctrl_edge.axil_wdata <= 32'h1;
+            ctrl_edge.axil_wstrb <= 4'hf;
+            ctrl_edge.axil_wvalid <= 1'b1;
+          end
+          if (n == write_edge - 1) begin
+            if (!ctrl_edge.axil_awready || !ctrl_edge.axil_wready)
+              fail($sformatf("%s: write to CTRL not taken at the control edge ending f + %0d (awready %0d wready %0d)",
+                             what, 2 * n, ctrl_edge.axil_awready, ctrl_edge.axil_wready));
+            ctrl_edge.axil_awvalid <= 1'b0;
+            ctrl_edge.axil_wvalid <= 1'b0;
+          end
+
+          // a level first seen at edge n rose at edge n - 1
+          if (n >= 0 && ctrl_edge.axil_bvalid && response_edge < 0)
+            response_edge = n - 1;
+          if (n >= 0 && ctrl_edge.ctrl_irq && irq_edge < 0)
+            irq_edge = n - 1;
+
+          foreach (read_edge[i]) begin
+            if (n == read_edge[i] + 1) begin
+              if (!ctrl_edge.axil_rvalid || ctrl_edge.axil_rdata !== read_wanted[i])
+                fail($sformatf("%s: register %02h read in the cycle ending f + %0d expected %08h got %08h (rvalid %0d)",
+                               what, read_address[i], 2 * read_edge[i], read_wanted[i], ctrl_edge.axil_rdata,
+                               ctrl_edge.axil_rvalid));
+            end
+            if (n == read_edge[i]) begin
+              if (!ctrl_edge.axil_arready)
+                fail($sformatf("%s: read of %02h not taken at the control edge ending f + %0d", what, read_address[i], 2 * n));
+              ctrl_edge.axil_arvalid <= 1'b0;
+            end
+            if (n == read_edge[i] - 1) begin
+              ctrl_edge.axil_araddr <= read_address[i];
+              ctrl_edge.axil_arvalid <= 1'b1;
+            end
+          end
+        end
+        ctrl_edge.axil_bready <= 1'b0;
+        ctrl_edge.axil_rready <= 1'b0;
+      end
+    join
+
+    if (response_edge != write_edge)
+      fail($sformatf("%s: write to CTRL took effect at the control edge ending f + %0d, not f + %0d",
+                     what, 2 * response_edge, offset));
+    if (!accepted && irq_edge != write_edge)
+      fail($sformatf("%s: ctrl_irq rose at the control edge ending f + %0d, not at the write's edge f + %0d",
+                     what, 2 * irq_edge, offset));
+    if (accepted && irq_edge >= 0)
+      fail($sformatf("%s: ctrl_irq rose at the control edge ending f + %0d", what, 2 * irq_edge));
+
+    if (accepted) begin
+      wait_status(BUSY, what, status);
+      if (status !== BUSY)
+        fail($sformatf("%s: STATUS expected %08h (BUSY) got %08h", what, BUSY, status));
+      finish_job(what);
+    end else begin
+      expect_read(STATUS, REFUSED, what);
+      axi_write(STATUS, REFUSED);
+      expect_irq(1'b0, {what, ", after clearing REFUSED"});
+    end
+    check_quiet(what);
+  endtask
+
   task automatic start_test();
     logic [31:0] status;
 
@@ -791,6 +911,10 @@ module wge_tb;
     axi_write(STATUS, REFUSED);
     expect_read(STATUS, 32'h0, "after the refused start in reset");
     check_quiet("start during a core reset");
+
+    // start against the core reset register
+    start_at_core_reset(2, 1'b0, "start with the core reset register low");
+    start_at_core_reset(18, 1'b1, "start in the second cycle of the core reset register high");
 
     // more than 256 blocks
     axi_write(BLOCKS, 32'h0000_01ff);
