@@ -165,6 +165,14 @@ def oneblock_case():
     return config, operands.memory(), "one block, one pass of 32 groups per slice"
 
 
+def threepass_case():
+    lanes = 4
+    config = layout(lanes, x_order="gcwh", batch_groups=4, p=12, q=15, h=12, w=15, slice_groups=32)
+    operands = Operands(config, lanes)
+    operands.fill(random.Random(9), gradient_byte, activation_byte)
+    return config, operands.memory(), "one block, three passes of 32 groups per slice, zero groups in the last"
+
+
 # each entry places one step: row k, (pass, tile, group in slice, half), dy byte, x bytes of lanes 0 to 3
 FORMAT_STEPS = (
     # nan in dy
@@ -421,6 +429,7 @@ CASES = {
     "multipass": multipass_case,
     "onegroup": onegroup_case,
     "oneblock": oneblock_case,
+    "threepass": threepass_case,
     "formats": formats_case,
     "lanes3/conv3x3": lambda: conv3x3_case(lanes=3),
     "lanes3/multipass": lambda: multipass_case(lanes=3),
