@@ -45,7 +45,8 @@
       "+test=conv3x3 +credit_early +credits=16 +latency_min=20 +latency_max=40 +seed=7",
       "+test=core_reset +case=multipass +credits=8 +latency_min=12 +latency_max=20 +reset_noise +ready=random +ready_percent=80 +seed=8",
       "+test=ctrl_reset +case=multipass +latency_min=2 +latency_max=12 +seed=9",
-      "+test=start +case=oneblock +latency_min=2 +latency_max=12 +seed=10"
+      "+test=start +case=oneblock +latency_min=2 +latency_max=12 +seed=10",
+      "+test=threepass +credits=63 +latency_min=10 +latency_max=10 +full_rate"
     ]
   },
   "spec": "doc/specification.rst",

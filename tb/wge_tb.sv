@@ -196,7 +196,7 @@ module wge_tb;
   end
 
   clocking core_edge @(posedge clk);
-    input requests_seen, beats_returned, words_received, peak_outstanding, res_valid;
+    input requests_seen, beats_returned, words_received, peak_outstanding, res_valid, opreq_valid, rst_n_pin;
     output hold_results, rst_n_core_edge;
   endclocking
 
@@ -253,6 +253,54 @@ module wge_tb;
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     repeat (watchdog_cycles) @(posedge clk);
     give_up($sformatf("watchdog after %0d core cycles (%s)", watchdog_cycles, progress()));
+  end
+
+  // one request in every cycle from a job's first request to its last
+  initial begin
+    longint cycle;
+    longint last_request;
+    longint idle;
+    int requests;
+    int gaps;
+    int pass_requests;
+
+    cycle = 0;
+    last_request = 0;
+    idle = 0;
+    requests = 0;
+    gaps = 0;
+    if ($test$plusargs("full_rate")) begin
+      forever begin
+        @(core_edge);
+        cycle++;
+        if (!core_edge.rst_n_pin) begin
+          requests = 0;
+          gaps = 0;
+          idle = 0;
+        end else if (core_edge.opreq_valid) begin
+          if (requests > 0 && cycle > last_request + 1) begin
+            pass_requests = block_count * 8 * slice_groups;
+            if (gaps == 0)
+              fail($sformatf("full rate: no request in the %0d cycles after request %0d of %0d (pass %0d, block %0d), from core cycle %0d",
+                             cycle - last_request - 1, requests - 1, request_count, (requests - 1) / pass_requests,
+                             ((requests - 1) % pass_requests) / (8 * slice_groups), last_request + 1));
+            gaps++;
+            idle += cycle - last_request - 1;
+          end
+          requests++;
+          last_request = cycle;
+          if (requests == request_count) begin
+            if (gaps > 1)
+              fail($sformatf("full rate: %0d gaps of %0d cycles in all between the job's first and last request", gaps, idle));
+            else if (gaps == 0)
+              $display("full rate: %0d requests in %0d consecutive cycles", requests, requests);
+            requests = 0;
+            gaps = 0;
+            idle = 0;
+          end
+        end
+      end
+    end
   end
 
   // axi protocol and reset rules
