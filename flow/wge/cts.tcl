@@ -1,6 +1,7 @@
 # clock nets are estimated at M6's own values, and the trunk's wide nets at the resistance that their
 # rule's width gives
 source [file join [file dirname [info script]] trunk_parasitics.tcl]
+source [file join [file dirname [info script]] locked_cells.tcl]
 set_wire_rc -clock -layer $::env(MIN_CLK_ROUTING_LAYER)
 set_propagated_clock [all_clocks]
 
@@ -354,8 +355,11 @@ trunk_parasitics placement
 set ::clock_tree_built 1
 source $::env(TIMING_SDC)
 puts "tile clock pins before repair: [format %.1f [mean_arrival $tile_pins]] ps"
+note_locked_cells
 repair_timing_helper -hold_margin 6
 puts "tile clock pins after repair: [format %.1f [mean_arrival $tile_pins]] ps"
+release_resized_cells
 detailed_placement
+lock_released_cells
 check_placement -verbose
 

@@ -15,6 +15,7 @@ foreach inst [get_cells -filter "ref_name == fakeram_256x128" *] {
 # the trunk at its rule's width and read the flow's constraints again, since port budgets count from
 # the mean clock arrival and need the parasitics in place
 source [file join [file dirname [info script]] trunk_parasitics.tcl]
+source [file join [file dirname [info script]] locked_cells.tcl]
 set ::clock_tree_built 1
 
 # slews are repaired to 80 % of their limit. On the routed top of run top-route-5 the long wires into
@@ -24,8 +25,11 @@ set ::env(SLEW_MARGIN) 20
 foreach helper {repair_design_helper repair_timing_helper} {
   rename $helper stock_$helper
   proc $helper {args} [format {
+    lock_released_cells
     utl::info FLW 931 "trunk nets at their rule's width: [trunk_parasitics global_routing]"
     source $::env(TIMING_SDC)
+    note_locked_cells
     stock_%s {*}$args
+    release_resized_cells
   } $helper]
 }

@@ -1,3 +1,5 @@
+lock_released_cells
+
 # port paths after global routing, on the same parasitics and constraints as the repairs, for
 # comparison with sign-off
 utl::info FLW 932 "trunk nets at their rule's width: [trunk_parasitics global_routing]"

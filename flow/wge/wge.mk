@@ -147,8 +147,8 @@ top-report: $(top_results)/3_3_place_gp.odb
 	  TOP_REPORTS=$(CURDIR)/build/wge/reports/asap7/wge/base/placed run
 
 # the routed top, on the routed tile's views and with its layout
-top_route_hooks = $(addprefix flow/wge/,clock_trunk.tcl cts.tcl trunk_parasitics.tcl global_route.tcl global_route_post.tcl \
-  route_names.tcl) flow/common/port_buffers.tcl
+top_route_hooks = $(addprefix flow/wge/,clock_trunk.tcl cts.tcl trunk_parasitics.tcl locked_cells.tcl global_route.tcl \
+  global_route_post.tcl route_names.tcl) flow/common/port_buffers.tcl
 
 $(stamps)/top-route: $(top_results)/3_3_place_gp.odb $(top_results)/2_floorplan.sdc $(top_route_hooks) $(top_sdc) \
   $(tile_view_files) $(tile_final)/6_final.gds $(top_config) FORCE
