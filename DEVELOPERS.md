@@ -65,7 +65,7 @@ not start the stages after it. The thread count is not part of a stamp.
 | tile-views | build/wge/tile (LEF, slow, fast and typical Liberty) | the tile's final database (eco_hold) with its SPEF, or the tile at another `TILE_VIEW_STAGE`, tile_views.tcl, wge_tile_func.sdc |
 | top-synth | 1_synth.odb | every RTL file, wge_flow.sdc, synth_tile_box.tcl, the tile's LEF and slow and fast Liberty |
 | top-place | 3_3_place_gp.odb | 1_synth.odb and .sdc, the floorplan to placement hooks with port_buffers.tcl, the tile's LEF and Liberty |
-| top-route | 6_final.odb | 3_3_place_gp.odb, 2_floorplan.sdc, the clock and route hooks (clock_trunk.tcl with port_buffers.tcl, which locks the port buffers), wge_flow.sdc, the tile's LEF, Liberty and final GDS |
+| top-route | 6_final.odb | 3_3_place_gp.odb, 2_floorplan.sdc, the clock and route hooks (clock_trunk.tcl with port_buffers.tcl, which locks the port buffers, and locked_cells.tcl, which legalises again a locked cell that a repair resizes), wge_flow.sdc, the tile's LEF, Liberty and final GDS |
 | top-eco | eco/6_final.odb | the routed top's fill database, SDC and SPEF, eco_vt.tcl, wge_func.sdc, the tile's LEF, Liberty and GDS |
 | top-eco-setup | eco_setup/6_final.odb | eco/6_final.odb and its SPEF, eco_setup.tcl, wge_func.sdc, the tile's LEF, Liberty and GDS, `ECO_SETUP_MARGIN`, `ECO_SETUP_BUFFER` |
 | top-eco-hold1 | eco_hold/6_final.odb | eco_setup/6_final.odb and its SPEF, eco_hold.tcl, wge_func.sdc, the tile's LEF, Liberty and GDS, `ECO_SETUP_MARGIN`, `ECO_HOLD_TARGET` |
