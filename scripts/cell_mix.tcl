@@ -108,7 +108,7 @@ lappend lines "" \
   [format "utilization: %.1f um2 of cells, taps and macros over %.1f um2 of %s" $used $area \
     [expr {$level eq "wge" ? "region (west of [setting REGION_WIDTH] um, full core height)" : "core"}]] \
   [format "cells: %d standard cells (no taps, fill or decap), %.1f um2, %d of them SLVT" $cells $cell_area $slvt] \
-  [format "hold buffers: %d instances named hold<N>, %.2f um2" $hold_buffers $hold_area]
+  [format "hold buffers: %d instances named hold<N> or hold_mend_<N>, %.2f um2" $hold_buffers $hold_area]
 dict for {master count} $hold_masters {
   lappend lines "  $master $count"
 }

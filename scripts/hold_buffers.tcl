@@ -183,14 +183,20 @@ if {$timing_mode eq "flow"} {
     set handle [open [need_file $log]]
     set text [read $handle]
     close $handle
-    # the resizer's hold repair, and the top's hold mend ahead of it
+    # a hold round counts every cell that it added, its mend's too. The resizer's own line gives the
+    # buffers of its last pass alone, 80 of the 387 that a round of run release-1.3-2 inserted in
+    # several passes, so it serves only the stages of the flow, which repaired in one pass
+    set added [regexp -all -inline {FLW-0972\] hold eco: ([0-9]+) buffers added} $text]
     set inserted [regexp -all -inline {RSZ-0032\] Inserted ([0-9]+) hold buffers} $text]
-    set mended [regexp -all -inline {FLW-0979\] hold eco mend: ([0-9]+) buffers} $text]
-    if {![llength $inserted] && ![regexp {No hold violations found} $text]} {
+    if {[llength $added]} {
+      set numbers $added
+    } elseif {[llength $inserted] || [regexp {No hold violations found} $text]} {
+      set numbers $inserted
+    } else {
       error "$log reports no hold repair"
     }
     set count 0
-    foreach {_ number} [concat $inserted $mended] {
+    foreach {_ number} $numbers {
       incr count $number
     }
     dict set counts found_$stage [dict get $found $stage]
