@@ -91,7 +91,7 @@ dict for {instance _} $buffers {
         continue
       }
       if {$next ne ""} {
-        error "[$output getInst] drives two hold buffers, and branched chains are not traced"
+        error "[[$output getInst] getName] drives two hold buffers, and branched chains are not traced"
       }
       set next [$load getInst]
     }
