@@ -21,10 +21,10 @@
 #   ECO_HOLD_BUFFER_SETUP  setup slack at the endpoint, ps above ECO_SETUP_MARGIN, that it needs
 # The clock tree step moves each leaf buffer more than 15 um from its sinks to their centroid, but
 # it counts a net with the tree builder's dummy load (clkload<N>, a BUFx4f) as no leaf. In run
-# release-1.3-2 one such buffer stayed 16.9 um from its seven flops, whose clock pins reached
-# 63.3 ps of slew at TT against 60 ps. Here, on the routed top, every leaf buffer that the rule
-# misses this way is moved with its dummy loads to its sinks' centroid and legalised with every
-# other cell locked, and the wires of its nets go, so that the round routes them again.
+# release-1.3-2 one such buffer stayed 67 um from its seven flops, whose clock pins reached 63.3 ps
+# of slew at TT against 60 ps. Here, on the routed top, every leaf buffer that the rule misses this
+# way is moved with its dummy loads to its sinks' centroid and legalised with every other cell
+# locked, and the wires of its nets go, so that the round routes them again.
 proc move_leaf_buffers {} {
   set block [ord::get_db_block]
   set limit [expr {round(15 * [$block getDbUnitsPerMicron])}]
