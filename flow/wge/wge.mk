@@ -233,11 +233,12 @@ top_hold_round = rm -rf build/wge/results/asap7/wge/$(2) build/wge/logs/asap7/wg
 ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_L
 ECO_HOLD_BUFFER_SETUP ?= 20
 
-$(stamps)/top-eco-hold1: $(setup_results)/6_final.odb $(setup_results)/6_final.spef $(top_hold_inputs) FORCE
+$(stamps)/top-eco-hold1: $(setup_results)/6_final.odb $(setup_results)/6_final.spef $(top_hold_inputs) \
+  flow/wge/eco_hold_leaves.tcl flow/wge/leaf_buffers.tcl FORCE
 	@$(call stamp,$(flow_settings) ECO_SETUP_MARGIN ECO_HOLD_TARGET)
 
 $(top_hold1)/6_final.odb: $(stamps)/top-eco-hold1
-	$(call top_hold_round,$(setup_results),eco_hold,eco_hold.tcl)
+	$(call top_hold_round,$(setup_results),eco_hold,eco_hold_leaves.tcl)
 
 $(top_hold1)/6_final.spef: $(top_hold1)/6_final.odb ;
 
