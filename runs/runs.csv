@@ -75,3 +75,7 @@ trunk-6,wge,keep-outs round legalised trunk buffers on run 12's placement (not c
 trunk-7,wge,6f9541c on run 12's placement,clock tree and global route: no rule dropped; repair's estimate setup +11.7 ps and hold +6.0 ps,4,,,,+11.7,0,+6.0,0,,runs/release-1.2.rst
 release-1.2-15 (tile),wge_tile,ff2fded (fresh clone and empty build; twelve threads),whole build and sign-off: SIGNOFF PASS (27 checks); every file the same as run 14's,4,36107,5111.7,57.4,+31.8,0,+7.4,,0 router violations,runs/release-1.2.rst
 release-1.2-15 (top),wge,ff2fded then 6f9541c from the clock tree on (the same clone and build),whole build and sign-off: SIGNOFF PASS (29 checks); clock rules kept; flat timing met in all four rows (hold +2.6 ps),4,43716,5919.5,53.7,+29.4,0,+7.9,0,0 router violations,runs/release-1.2.rst
+release-1.3-1 (tile),wge_tile,2c2b6f0 (fresh clone and empty build; twelve threads),whole build and sign-off: SIGNOFF PASS (27 checks); the figures of run release-1.2-15,4,36107,5111.7,57.4,+31.8,0,+7.4,,0 router violations,runs/release-1.3.rst
+release-1.3-1 (top),wge,355cfe3 (the same clone and build),clock tree step stopped: DPL-0033 on a locked port buffer that the repair had resized,4,,,,,,,,,runs/release-1.3.rst
+release-1.3-2 (top),wge,084ae4e from the clock tree on,whole layout; sign-off FAIL on clocks (leaf slew 63.3 ps at TT against 60 ps); stopped during DRC,4,43492,5917.2,53.7,+8.9,0,+8.0,0,0 router violations,runs/release-1.3.rst
+release-1.3-3 (top),wge,a9f1029 from the last hold round on,leaf buffers moved in the last round; sign-off FAIL on hold (-0.3 ps at FF); stopped during DRC,4,,,,+8.9,0,-0.3,0,0 router violations,runs/release-1.3.rst

@@ -17,7 +17,7 @@ and the choices behind the two levels. The README has the status and the figures
 | `make tile-eco-setup` | the setup and slew repair of `make top-eco-setup` on the routed tile, ahead of its hold round (variant `eco_setup` of the tile; runs/release-1.2.rst) |
 | `make tile-eco-hold` | a hold-buffer round on the routed tile's setup repair: buffers against `ECO_HOLD_TARGET` (8 ps) at FF from the flow's extraction, placed with every other cell locked and only their nets routed again; its `eco_hold` variant is the tile's final database, from which its views are written and which sign-off reads (runs/tile-eco-hold-1.rst) |
 | `make top-eco-setup` | setup repair on the top after the threshold ECO: a strong buffer beside the driver of the longest wire on the worst path of each endpoint under `ECO_SETUP_MARGIN`, and beside the driver of each net over its slew limit at SS, placed with every other cell locked and only the changed nets routed again; with nothing to repair it passes the ECO's database on unchanged (variant `eco_setup`; runs/release-1.1.rst) |
-| `make top-eco-hold` | two hold-buffer rounds on the top after its setup repair, the second on the first's routed result (variants `eco_hold` and `eco_hold2`); the second first puts an `ECO_HOLD_BUFFER` ahead of each endpoint that the extraction reads below the target (eco_hold_mend.tcl); `eco_hold2` is the top's final database, which sign-off reads (runs/top-eco-hold-2.rst, runs/release-1.2.rst). A round whose router stops on a pin without an access point (DRT-1231) runs once more with that pin's net routed again |
+| `make top-eco-hold` | two hold-buffer rounds on the top after its setup repair, the second on the first's routed result (variants `eco_hold` and `eco_hold2`); the first moves each leaf clock buffer that the clock tree step left more than 15 um from its sinks to them (eco_hold_leaves.tcl, leaf_buffers.tcl); the second first puts an `ECO_HOLD_BUFFER` ahead of each endpoint that the extraction reads below the target (eco_hold_mend.tcl); `eco_hold2` is the top's final database, which sign-off reads (runs/top-eco-hold-2.rst, runs/release-1.2.rst). A round whose router stops on a pin without an access point (DRT-1231) runs once more with that pin's net routed again |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF (SS, FF) and SDC (func, shift) of both levels, checked, in build/handoff; needs both levels' sign-off runs |
 | `make signoff` | both levels to GDS through their hold rounds, `signoff run` on each (`SIGNOFF_FLAGS=--release` for a release), the hand-off views and the project's own sign-off scripts (scan shift, reset, cell mix, clock tree, flat timing, port buffers, clock rules) |
 | `make scan-shift` / `make reset-x` | scan shift through every chain of the routed engine; four-state reset simulation |
@@ -68,7 +68,7 @@ not start the stages after it. The thread count is not part of a stamp.
 | top-route | 6_final.odb | 3_3_place_gp.odb, 2_floorplan.sdc, the clock and route hooks (clock_trunk.tcl with port_buffers.tcl, which locks the port buffers, and locked_cells.tcl, which legalises again a locked cell that a repair resizes), wge_flow.sdc, the tile's LEF, Liberty and final GDS |
 | top-eco | eco/6_final.odb | the routed top's fill database, SDC and SPEF, eco_vt.tcl, wge_func.sdc, the tile's LEF, Liberty and GDS |
 | top-eco-setup | eco_setup/6_final.odb | eco/6_final.odb and its SPEF, eco_setup.tcl, wge_func.sdc, the tile's LEF, Liberty and GDS, `ECO_SETUP_MARGIN`, `ECO_SETUP_BUFFER` |
-| top-eco-hold1 | eco_hold/6_final.odb | eco_setup/6_final.odb and its SPEF, eco_hold.tcl, wge_func.sdc, the tile's LEF, Liberty and GDS, `ECO_SETUP_MARGIN`, `ECO_HOLD_TARGET` |
+| top-eco-hold1 | eco_hold/6_final.odb | eco_setup/6_final.odb and its SPEF, eco_hold.tcl, eco_hold_leaves.tcl, leaf_buffers.tcl, wge_func.sdc, the tile's LEF, Liberty and GDS, `ECO_SETUP_MARGIN`, `ECO_HOLD_TARGET` |
 | top-eco-hold2 | eco_hold2/6_final.odb | eco_hold/6_final.odb and its SPEF, the same, eco_hold_mend.tcl, `ECO_HOLD_BUFFER`, `ECO_HOLD_BUFFER_SETUP` |
 
 A level's flow settings are its config.mk with flow/common/settings.mk, wire_rc.tcl and
