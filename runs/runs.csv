@@ -79,3 +79,4 @@ release-1.3-1 (tile),wge_tile,2c2b6f0 (fresh clone and empty build; twelve threa
 release-1.3-1 (top),wge,355cfe3 (the same clone and build),clock tree step stopped: DPL-0033 on a locked port buffer that the repair had resized,4,,,,,,,,,runs/release-1.3.rst
 release-1.3-2 (top),wge,084ae4e from the clock tree on,whole layout; sign-off FAIL on clocks (leaf slew 63.3 ps at TT against 60 ps); stopped during DRC,4,43492,5917.2,53.7,+8.9,0,+8.0,0,0 router violations,runs/release-1.3.rst
 release-1.3-3 (top),wge,a9f1029 from the last hold round on,leaf buffers moved in the last round; sign-off FAIL on hold (-0.3 ps at FF); stopped during DRC,4,,,,+8.9,0,-0.3,0,0 router violations,runs/release-1.3.rst
+release-1.3-4 (top),wge,80e0026 from the first hold round on (the same clone and build),both hold rounds again and sign-off: SIGNOFF PASS (29 checks); flat timing met in all four rows (setup +8.8 ps; hold +7.4 ps),4,43512,5918.6,53.7,+8.8,0,+8.0,0,0 router violations,runs/release-1.3.rst

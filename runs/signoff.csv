@@ -1,17 +1,17 @@
 name,figure,value
 wge,bench_block_cycles,256
-wge,cell_area_um2,5919.49
+wge,cell_area_um2,5918.65
 wge,core_area_um2,105762
 wge,die_area_um2,106445
 wge,excepted_endpoints,0
 wge,exceptions,3
-wge,hold_slack_ns,0.007903
+wge,hold_slack_ns,0.008003
 wge,period_ns,1.111
-wge,power_mw,184.278
-wge,setup_slack_ns,0.02941
-wge,synth_cells,36093
+wge,power_mw,184.312
+wge,setup_slack_ns,0.008847
+wge,synth_cells,36196
 wge,timed_endpoints,40393
-wge,wire_length_um,341792
+wge,wire_length_um,354036
 wge_tile,bench_block_cycles,256
 wge_tile,cell_area_um2,5111.66
 wge_tile,core_area_um2,8971.8

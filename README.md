@@ -22,7 +22,8 @@ the repository's layout.
 
 ## Status
 
-The release 1.3 candidate is commit @COMMIT@. It changes two units of the top's RTL, each for a
+The release 1.3 candidate is built from commit 80e0026, and later commits change only documents
+and run records. It changes two units of the top's RTL, each for a
 fault seen at the ports: ctrl judges a START write on the core reset register as it stands at the
 write edge, and sched no longer holds a block's next pass for the previous pass's row write, so
 a job of one block runs at full rate across its passes (runs/release-1.3.rst). The tile's RTL is
@@ -31,7 +32,7 @@ the steps of `make signoff` were run as separate commands: the tile (run release
 2c2b6f0) and the top (runs release-1.3-1 to -4, commits 355cfe3 to 80e0026; the top's clock tree,
 then its last hold round, then both hold rounds were redone for the faults found on the way, as
 the record tells). On the final databases: SIGNOFF PASS `wge_tile` (27 checks) and SIGNOFF PASS
-`wge` (@TOPCHECKS@ checks), both with `--record`, and every own check of `make signoff` passes
+`wge` (29 checks), both with `--record`, and every own check of `make signoff` passes
 (scan shift, reset, cell mix, clock tree, flat timing, port buffers, clock rules, hand-off).
 `signoff run --release` was not run. Release 1.1 (commit b33bc89, runs/release-1.1.rst) is the
 last release made with `--release`. The table gives the candidate's figures.
@@ -47,14 +48,14 @@ last release made with `--release`. The table gives the candidate's figures.
 | top region utilization | 52 % | 53.7 % routed | release-1.3-4, `make cell-mix` | 80e0026 |
 | tile setup and hold slack, all modes and corners | 0 or more | +31.8 ps (SS) and +7.4 ps (FF) | release-1.3-1, sign-off | 2c2b6f0 |
 | top setup and hold slack, all modes and corners | 0 or more | +8.8 ps (SS, `u_sched/job[289]` to `gen_agen[3].u_agen/current[47]`) and +8.0 ps (FF, `gen_agen[0].u_agen/start[11]` to `gen_agen[1].u_agen/start[0]`) | release-1.3-4, sign-off | 80e0026 |
-| flat timing across the hierarchy, setup and hold | 0 or more | @FLAT@ | release-1.3-4, `make flat-timing` | 80e0026 |
+| flat timing across the hierarchy, setup and hold | 0 or more | met in every row: setup +8.8 ps (func, SS, `u_sched/job[289]` to `gen_agen[3].u_agen/current[47]`, as the top alone), hold +7.4 ps (func and shift, FF, inside each tile, `u_feed` word registers, as the tile alone) and +17.2 ps at SS | release-1.3-4, `make flat-timing` | 80e0026 |
 | clock insertion at SS, `clk` and `ctrl_clk` | 595 ps and 714 ps, within 15 ps | 598.1 ps and 715.4 ps (engine means; the SRAM clock pins 529.9 to 555.8 ps, ahead by design) | release-1.3-4, `make clock-tree` | 80e0026 |
 | clock skew across the engine | at most 100 ps | 51.2 ps (`ctrl_clk` 7.3 ps) | release-1.3-4, `make clock-tree` | 80e0026 |
 | SLVT share of cells, tile and top | at most 28 % | 15.0 % and 14.8 % | release-1.3-1 and -4, `make cell-mix` | 80e0026 |
 | hold-buffer share of cell area, tile and top | under 8 % | 3.82 % and 7.40 % (the top: 6,012 buffers, 438.3 um2, the mend round's 14 included) | release-1.3-1 and -4, `make cell-mix` | 80e0026 |
-| static IR drop, tile and top | 1.0 % and 2.0 % | 0.47 % and @IR@ (the top an estimate) | release-1.3-1 and -4, sign-off ir | 80e0026 |
-| power at the sustained workload (TT, `test=workload`) | none stated | tile 18.79 mW; engine @POWER@ mW (estimate: each tile at its own run's figure, each SRAM from its model) | release-1.3-1 and -4, sign-off power | 80e0026 |
-| DRC and LVS | no class beyond a stock block's | @DRC@; LVS clean | release-1.3-1 and -4, sign-off drc and lvs | 80e0026 |
+| static IR drop, tile and top | 1.0 % and 2.0 % | 0.47 % and 1.57 % (VDD; VSS 1.55 %; tile VSS 0.36 %) (the top an estimate) | release-1.3-1 and -4, sign-off ir | 80e0026 |
+| power at the sustained workload (TT, `test=workload`) | none stated | tile 18.79 mW; engine 184.3 mW (estimate: each tile at its own run's figure, each SRAM from its model) | release-1.3-1 and -4, sign-off power | 80e0026 |
+| DRC and LVS | no class beyond a stock block's | tile and top: no judged marker (36 and 224 sampled windows; 14,036 and 128,156 stock markers not judged); LVS clean | release-1.3-1 and -4, sign-off drc and lvs | 80e0026 |
 | router violations | 0 | tile 0; top 0 (every stage, the ECO rounds included) | release-1.3-1 and -4 | 80e0026 |
 | clock wires on M6 and M7 at a legal width | every shape | 1,466 of 1,466 shapes at 32 nm | release-1.3-4, `make wire-widths` | 80e0026 |
 | tile pins at matching west and east offsets | every tile-to-tile signal | 560 of 560 pairs on the placed and on the routed tile | release-1.3-1, `make handoff` | 80e0026 |
